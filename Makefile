@@ -7,6 +7,8 @@ SHELL      := /bin/bash
 NUM_CORES  ?= 8
 SIGNOFF    := signoff run signoff/kortrijk_spn.toml
 PYTHON     ?= python3
+# --record writes the figures of a whole run to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all cases bench function early check-floorplan clock-tree-check ci signoff clean
 
@@ -56,7 +58,7 @@ OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-
 
 signoff: gds views
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/kortrijk_spn || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/kortrijk_spn || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

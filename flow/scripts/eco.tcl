@@ -19,11 +19,15 @@ set report_dir $flow_build/reports
 file mkdir $report_dir
 
 # ============================================================================
-# Final views
+# Extracted timing of the routed database
 # ============================================================================
 
-# Extraction drops the router's patches from the database in memory, so the
-# views are written before it. An ECO round writes them again.
+proc read_parasitics {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc write_views {} {
   global flow_build
   set physical {}
@@ -35,16 +39,6 @@ proc write_views {} {
   }
   write_def $flow_build/6_final.def
   write_verilog -remove_cells [lsort -unique $physical] $flow_build/6_final.v
-}
-
-proc extract {} {
-  global platform_dir flow_build
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_build/6_final.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $flow_build/6_final.spef
-  }
 }
 
 proc timing_violations {} {
@@ -59,49 +53,59 @@ proc timing_violations {} {
   return $count
 }
 
-write_views
-extract
+read_parasitics $flow_build/5_route.spef
 
 sta::redirect_file_begin $report_dir/6_eco_before.rpt
 puts "Timing of the routed database with extracted parasitics\n"
 timing_table {ss ff}
-puts ""
+puts [format "\nSlew violations %d, capacitance violations %d\n" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -scenes ff -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1
+report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
 timing_table {ss ff}
 
 # The routed database has the count of the route stage
 set route_violations 0
-regexp {Detailed route violations: (\d+)} [read [open $report_dir/5_route.rpt]] - route_violations
+set route_report [open $report_dir/5_route.rpt]
+regexp {Detailed route violations: (\d+)} [read $route_report] - route_violations
+close $route_report
 
 # ============================================================================
 # ECO round
 # ============================================================================
 
-if {[timing_violations] == 0} {
-  puts "No setup or hold violation, 5_route.odb is final"
+set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[timing_violations] == 0 && $slew_violations == 0} {
+  puts "No timing, slew or capacitance violation, 5_route.odb is final"
   file copy -force $flow_build/5_route.odb $flow_build/6_final.odb
+  file copy -force $flow_build/5_route.spef $flow_build/6_final.spef
+  write_views
 } else {
-  puts "Setup or hold violated, running an ECO round"
+  puts "Timing, slew or capacitance violated, running an ECO round"
 
-  # Cells as they stand, to tell new, resized and moved cells afterwards
+  # Masters as they stand, to tell new and resized cells afterwards
   set before {}
   foreach inst [$block getInsts] {
-    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before $inst [[$inst getMaster] getName]
   }
 
   remove_fillers
   global_route -start_incremental
 
-  # The incremental router can leave a net without a full tree, and setup
-  # repair then stops with RSZ-0074. Hold repair goes on in that case,
-  # because the setup misses of the flow's SDC lie on scan_en, which both
-  # sign-off modes hold constant.
-  if {[catch {repair_timing -setup} message]} {
-    puts "ECO: setup repair stopped: $message"
+  # The scan_en nets routed again came out up to 3% over the slew limit with
+  # extracted parasitics while their estimates passed, so the design repair
+  # keeps a margin. A repair that rebuffers a net stops with RSZ-0074 where
+  # the incremental router has no full tree of it. Hold repair goes on in
+  # that case, because the setup misses of the flow's SDC lie on scan_en,
+  # which both sign-off modes hold constant.
+  foreach step {{repair_design -slew_margin 20 -cap_margin 20} {repair_timing -setup}} {
+    if {[catch {{*}$step} message]} {
+      puts "ECO: [lindex $step 0] stopped: $message"
+    }
   }
   repair_timing -hold -hold_margin 5
 
@@ -109,7 +113,7 @@ if {[timing_violations] == 0} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before $inst] &&
-        [lindex [dict get $before $inst] 0] eq [[$inst getMaster] getName] &&
+        [dict get $before $inst] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -120,29 +124,21 @@ if {[timing_violations] == 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets on a new, resized or moved cell lose their wires and are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before $inst] &&
-        [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net 1
-      }
-    }
-  }
-  foreach net [dict keys $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: [dict size $touched] nets to route again"
-
   global_route -end_incremental
+
+  # A detailed route over the old wires stopped after 40 minutes with
+  # DRT-1231 on a scan pin whose net was not touched, and it works over the
+  # whole die anyway. Every signal wire is therefore removed and the design is
+  # routed again on its global routes.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted nets to route again"
+
   set fill_cells {}
   foreach flavour {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -162,7 +158,12 @@ if {[timing_violations] == 0} {
   require_supplies
   save_stage 6_final.odb
   write_views
-  extract
+
+  # The views are written, so extraction may now rewrite the wires in memory
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_build/6_final.spef
+  read_parasitics $flow_build/6_final.spef
 }
 
 # ============================================================================
@@ -175,6 +176,8 @@ timing_table {ss ff}
 puts "\nClock tree at SS\n"
 clock_summary ss
 puts [format "\nSlowest clock pin transition %.1f ps" [clock_sink_slew]]
+puts [format "\nSlew violations %d, capacitance violations %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 puts "\nRouting violations $route_violations\n"
 report_wire_length -detailed_route -summary
 puts ""
@@ -188,4 +191,7 @@ sta::redirect_file_end
 
 if {[timing_violations] > 0} {
   puts "Timing is still violated after the ECO round"
+}
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  puts "Slew or capacitance limits are still broken after the ECO round"
 }
