@@ -10,7 +10,7 @@ PYTHON     ?= python3
 # --record writes the figures of a whole run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases bench function early check-floorplan clock-tree-check ci signoff clean
+.PHONY: all cases bench function early check-floorplan clock-tree-check check-bad-inputs ci signoff clean
 
 all: place
 
@@ -48,13 +48,18 @@ check-floorplan: place
 clock-tree-check: eco
 	$(CLOCK_TREE_CHECK)
 
+# Each own check once on a bad input, which it must reject
+check-bad-inputs:
+	scripts/bad_inputs.sh
+
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 # Every own check runs even when an earlier one fails, and the target fails
 # if the command or any check did
-OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-views
+OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-views \
+              check-bad-inputs
 
 signoff: gds views
 	@status=0; \

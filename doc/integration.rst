@@ -47,7 +47,7 @@ abutted instances join on M8. The chip feeds the grid from its bumps on M9.
 =======
 
 Each instance has eight scan chains from scan_in[i] to scan_out[i] on its north
-edge, with scan_en. The layout of run R1 holds 774, 774 and six times 773
+edge, with scan_en. The layout of run R2 holds 774, 774 and six times 773
 flip-flops in its chains. Every scan flip-flop inverts, so chains 0 and 1
 pass their input unchanged and chains 2 to 7 invert it. scan_out is low while
 scan_en is low. A reset is needed after shift.
@@ -58,17 +58,18 @@ scan_en is low. A reset is needed after shift.
 The hand-off views are built by ``make views`` into build/views: the abstract
 LEF, Liberty models at SS, TT and FF (each written with one corner loaded and
 from constraints without a driving cell on the ports), the netlist with and
-without supply pins, SPEF and SDC for each corner, and the GDS. In run R1 the
-clock reaches the registers at 316 ps on average at SS and 193 ps at FF, and
+without supply pins, SPEF and SDC for each corner, and the GDS. In run R2 the
+clock reaches the registers at 317 ps on average at SS and 194 ps at FF, and
 two abutted instances met setup and hold on every boundary path at SS and FF,
 both flat and with the Liberty models.
 
 The Liberty models are optimistic for hold on the stream boundary. They carry
 no on-chip variation on their setup and hold arcs, and their one clock-to-output
-arc per output is the late arrival, so in run R1 the boundary hold read 31.5 ps
-better with the models than flat at SS and 19.2 ps better at FF. The chip must
+arc per output is made with the late pin capacitances, so in run R2 the
+boundary hold read 31.6 ps better with the models than flat at SS and 19.2 ps
+better at FF. The chip must
 keep that margin on the boundary, or time it flat with the netlists and SPEF
 as the project's abutment script does. The models also take an ideal input
 slew, worth about 8 ps of setup at in_valid, and the port budgets count from
-the mean register clock arrival (309 ps at SS, 190 ps at FF in R1), which a
+the mean register clock arrival (310 ps at SS, 190 ps at FF in R2), which a
 Liberty model cannot express, so the chip adds that insertion delay itself.

@@ -68,7 +68,19 @@ either of them, so both stay as survivors.
                                                                      cycle. Only power differs
    ======  ========================================================  ==================================================
 
-3. Weaknesses
+3. Own checks on bad inputs
+===========================
+
+``make check-bad-inputs`` (scripts/bad_inputs.sh, run by ``make signoff``)
+gives each own check one bad input made from the good one and fails unless
+the check rejects it: an RTL copy whose out_valid is never reset (four-state
+run), a final netlist with one chain broken (scan shift), the placed database
+without a clock tree (insertion and skew), a LEF with one east pin moved 36 nm
+(pin match), a netlist with every LVT cell swapped for SLVT (SLVT share), and
+FF views with the input setup or hold constraints moved (views check,
+abutment). Each was rejected in run R2 (runs/r2_eco.rst).
+
+4. Weaknesses
 =============
 
 The following are known limits of the verification:
@@ -82,3 +94,7 @@ The following are known limits of the verification:
   testbench, because the testbench may not override parameters.
 - The depth of a stripe that breaks the stream rules is not specified and not
   tested. Its flags and latency are.
+- The clock insertion and skew check of run R1 ran without wire parasitics,
+  because extract_parasitics does not reach the timer until its SPEF is read
+  back. Its R1 figures (261.7 and 69.8 ps) were wrong; the check now reads the
+  SPEF and fails when a loaded driver has none (runs/r2_eco.rst).

@@ -77,8 +77,10 @@ drop (1.14%) passed.
    fail hold/func/FF: -0.004712 ns (at least 0), u_frontend.front_guide[115]$_DFF_P_/QN to u_guidance_delay.u_sram_g0.u_macro/wd_in[243]; 2 of 13398 endpoints miss
    fail slew/func/SS: 12 pins over; worst u_guidance_delay.decode_guide[116]$_DFF_P_/SE 0.325 ns (at most 0.32)
 
-The own checks on the same database: clock insertion 261.7 ps and skew 69.8 ps
-over every sink (pass), SLVT share 9.3% (pass), pin match (pass), four-state
+The own checks on the same database: clock insertion and skew over every sink
+(pass; the check gave 261.7 and 69.8 ps, timed without wire parasitics, and
+gives 337.0 and 40.5 ps on the same database since the correction recorded in
+r2_eco.rst), SLVT share 9.3% (pass), pin match (pass), four-state
 and scan shift on the final netlist (pass), Liberty views against the macro
 (FF pass, SS and TT early clock-to-output 15.9 and 11.7 ps over), two abutted
 instances (boundary paths pass, flat FF hold -4.7 ps inside). Every miss
@@ -92,7 +94,7 @@ stands in signoff/pending. The table compares the main figures.
    Setup WNS at SS                     -2.2 ps      +164.8 ps
    Hold WNS at FF                      -4.7 ps      -4.7 ps
    Routing violations                  0
-   Insertion delay, skew at SS         261.7, 69.8 ps (own script, extracted)
+   Insertion delay, skew at SS         337.0, 40.5 ps (own script, corrected in R2)
    Standard cells                      37,885
    Hold buffers                        9,135
    SLVT share                          9.3%

@@ -17,6 +17,8 @@ produce the figure.
    C1    521ecf9   Clock tree      +2.1      0       +9.9    -         -    37,753    5,164 um2
    R1    891d7a2   Detailed route  -2.2      -2.2    -4.7    0         0    37,885    5,174 um2
    R1s   891d7a2   Sign-off        +164.8    0       -4.7    -         0    37,885    5,174 um2
+   R2    2ee9bab   ECO round       +17.5     0       +4.7    0         0    37,919    5,178 um2
+   R2s   2ee9bab   Sign-off        +168.8    0       +4.7    -         0    37,919    5,178 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 Records:
@@ -26,3 +28,6 @@ Records:
   run (r1_route.rst). R1s is the sign-off command's own timing (func mode),
   whose setup misses of the flow's SDC on scan_en do not exist. Its figures
   are in signoff.csv.
+- R2 and R2s: the ECO stage on R1's routed database, GDS, the whole sign-off
+  run and every own check (r2_eco.rst). Its sign-off figures are in
+  signoff.csv.

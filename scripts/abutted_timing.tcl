@@ -97,6 +97,13 @@ if {$side eq "model" || $stage ne "3_place"} {
   set_propagated_clock [get_clocks clk]
 }
 
+# views.sdc leaves the driving cells out, which only the views need. The
+# pair's outer inputs are driven by the block constraints' port driver, as the
+# block was built for (an ideal input ramp would read a scan_en hold path 14 ps
+# earlier than any driver can make it). The clock stays ideal up to the clk
+# pins.
+set_driving_cell -lib_cell $::port_driver -pin Y [get_ports {in_* rst_n scan_en scan_in*}]
+
 if {$side eq "flat"} {
   set latency [mean_clock_arrival clk]
 } else {

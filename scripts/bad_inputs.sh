@@ -1,0 +1,166 @@
+#!/usr/bin/env bash
+# ============================================================================
+# bad_inputs.sh
+# Runs each own check once on a bad input, which it must reject
+# ============================================================================
+#
+# Needs the results of make signoff: the final database, the views and the
+# flat figures that check-liberty and check-abutment write. Each bad input is
+# made under build/scripts/bad_inputs from a good one, and the target fails
+# when a check passes on it or when a bad input cannot be made.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow=${FLOW_BUILD:-build/flow}
+views=${VIEWS_DIR:-build/views}
+work=build/scripts/bad_inputs
+rm -rf "$work"
+mkdir -p "$work"
+
+flow_env=(env "FLOW_BUILD=$(realpath "$flow")" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}"
+          NUM_CORES=4 "VIEWS_DIR=$(realpath "$views")" VIEWS_STAGE=6_final)
+
+missed=0
+setup_failed=0
+
+# expect_failure NAME COMMAND... runs the check and wants a nonzero exit
+expect_failure() {
+  local name=$1
+  shift
+  local log=$work/$name.log
+  if "$@" > "$log" 2>&1; then
+    echo "bad_inputs: $name PASSED on a bad input, see $log"
+    missed=1
+  else
+    echo "bad_inputs: $name rejected its bad input: $(grep -m1 -E 'MISS|UNKNOWN|FAIL|fail|differs|negative|above|wrong' "$log" | cut -c1-150)"
+  fi
+}
+
+cannot() {
+  echo "bad_inputs: cannot make the bad input of $1"
+  setup_failed=1
+}
+
+for file in "$flow/6_final.odb" "$views/kortrijk_spn.lef" "$views/kortrijk_spn.v" \
+            "$views/kortrijk_spn_ff.lib" "$views/checks/views_ff.flat" "$views/checks/abutted_ff.flat"; do
+  [ -s "$file" ] || { echo "bad_inputs: missing $file, run make signoff first"; exit 1; }
+done
+
+# ============================================================================
+# Four-state run: out_valid never reset
+# ============================================================================
+
+mkdir -p "$work/rtl"
+cp rtl/*.sv "$work/rtl/"
+sed -i 's/out_valid <= load;/out_valid <= out_valid | load;/' "$work/rtl/spn_output.sv"
+if cmp -s rtl/spn_output.sv "$work/rtl/spn_output.sv"; then
+  cannot fourstate
+else
+  expect_failure fourstate scripts/fourstate.sh --rtl "$work/rtl"
+fi
+
+# ============================================================================
+# Scan shift: one chain broken by a scan input tied low
+# ============================================================================
+
+netlist=$work/broken_chain.v
+printf 'read_db %s\nwrite_verilog %s\n' "$flow/6_final.odb" "$netlist" > "$work/write_netlist.tcl"
+openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
+# The first scan flop of chain 0 in the chain list loses its scan input
+first=$(awk '$1 == 0 && $2 == 0 {print $4}' "$flow/scan_chains.txt")
+python3 - "$netlist" "$first" <<'EOF'
+import re, sys
+path, instance = sys.argv[1], sys.argv[2]
+text = open(path).read()
+escaped = re.escape(instance if instance.startswith("\\") else "\\" + instance)
+pattern = re.compile(r"(\S+\s+" + escaped + r"\s*\((?:(?!\);).)*?\.SI\()([^)]*)(\))", re.S)
+text, count = pattern.subn(r"\g<1>1'b0\3", text, count=1)
+if count != 1:
+    sys.exit(f"no SI pin of {instance} in {path}")
+open(path, "w").write(text)
+EOF
+if [ $? -eq 0 ] && [ -n "$first" ]; then
+  expect_failure scan_shift scripts/scan_shift.sh "$netlist" "$flow/scan_chains.txt"
+else
+  cannot scan_shift
+fi
+
+# ============================================================================
+# Clock tree: the placed database, which has no tree
+# ============================================================================
+
+expect_failure clock_tree env CHECK_DB="$(realpath "$flow/3_place.odb")" \
+  "${flow_env[@]}" openroad -no_init -exit scripts/clock_tree_check.tcl
+
+# ============================================================================
+# Pin match: one east pin 0.036 um off its west partner
+# ============================================================================
+
+lef=$work/shifted_pin.lef
+python3 - "$views/kortrijk_spn.lef" "$lef" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+match = re.search(r"(PIN out_depth\[0\].*?RECT\s+)(-?[\d.]+)(\s+)(-?[\d.]+)(\s+-?[\d.]+\s+)(-?[\d.]+)", text, re.S)
+if not match:
+    sys.exit("no RECT of out_depth[0]")
+low, high = float(match.group(4)) + 0.036, float(match.group(6)) + 0.036
+text = (text[:match.start()] + match.group(1) + match.group(2) + match.group(3) + f"{low:.3f}"
+        + match.group(5) + f"{high:.3f}" + text[match.end():])
+open(sys.argv[2], "w").write(text)
+EOF
+if [ $? -eq 0 ]; then
+  expect_failure pin_match python3 scripts/pin_match.py "$lef"
+else
+  cannot pin_match
+fi
+
+# ============================================================================
+# SLVT share: every LVT cell of the netlist turned into its SLVT twin
+# ============================================================================
+
+sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' "$views/kortrijk_spn.v" > "$work/all_slvt.v"
+expect_failure slvt_share python3 scripts/slvt_share.py "$work/all_slvt.v"
+
+# ============================================================================
+# Views and abutment: FF views with constraints moved
+# ============================================================================
+
+# shift_constraints IN OUT TYPE PS adds PS to every constraint table of the
+# timing type TYPE on the stream inputs
+shift_constraints() {
+  python3 - "$@" <<'EOF'
+import re, sys
+source, target, kind, offset = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+text = open(source).read()
+group = re.compile(r'(timing_type : ' + kind + r';\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)("\);\s*\}\s*'
+                   r'fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)(")')
+def shift(match):
+    return (match.group(1) + f"{float(match.group(2)) + offset:.5f}" + match.group(3)
+            + f"{float(match.group(4)) + offset:.5f}" + match.group(5))
+text, count = group.subn(shift, text)
+if count == 0:
+    sys.exit(f"no {kind} constraint in {source}")
+open(target, "w").write(text)
+EOF
+}
+
+if shift_constraints "$views/kortrijk_spn_ff.lib" "$work/setup_30ps.lib" setup_rising 30; then
+  expect_failure views_check env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY="$(realpath "$work/setup_30ps.lib")" \
+    "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/views_check.tcl
+else
+  cannot views_check
+fi
+
+if shift_constraints "$views/kortrijk_spn_ff.lib" "$work/hold_300ps.lib" hold_rising 300; then
+  expect_failure abutted_timing env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY="$(realpath "$work/hold_300ps.lib")" \
+    "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/abutted_timing.tcl
+else
+  cannot abutted_timing
+fi
+
+if [ $missed -ne 0 ] || [ $setup_failed -ne 0 ]; then
+  echo "bad_inputs: FAIL"
+  exit 1
+fi
+echo "bad_inputs: PASS, every own check rejected its bad input"
