@@ -62,6 +62,10 @@ and wrote signoff.csv::
 
    SIGNOFF PASS kortrijk_spn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The same database under the release bars, ``signoff run
+signoff/kortrijk_spn.toml --release -j 6`` at commit c6fd132, gave SIGNOFF
+PASS with 29 checks passed, the recorded figures among them.
+
 The main figures of the run, both modes:
 
 .. table:: Sign-off figures, R2

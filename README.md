@@ -12,9 +12,10 @@ edges and re-injection of measured depth.
 
 The whole sign-off run on the routed design after its ECO round (run R2,
 commit 2ee9bab) gives **SIGNOFF PASS** with 28 checks passed, in both modes,
-func and shift, at SS, TT and FF. One own check still misses: the early
-clock-to-output of the SS and TT Liberty views is 15.9 and 11.7 ps later than
-the macro's own, against 10 ps (signoff/pending, runs/r2_eco.rst).
+func and shift, at SS, TT and FF, and under the release bars (29 checks). One
+own check still misses: the early clock-to-output of the SS and TT Liberty
+views is 15.9 and 11.7 ps later than the macro's own, against 10 ps
+(signoff/pending, runs/r2_eco.rst).
 
 ## Targets and results
 
