@@ -5,7 +5,9 @@
 
 VIEWS_DIR     ?= build/views
 VIEWS_THREADS ?= 4
-VIEWS_STAGE   ?= $(if $(wildcard $(FLOW_OUT)/6_final.odb),6_final,3_place)
+# The hand-off views come from the final database. VIEWS_STAGE=3_place gives
+# early views of the placed database.
+VIEWS_STAGE   ?= 6_final
 VIEWS_CORNERS := ss tt ff
 
 VIEWS_OUT  := $(abspath $(VIEWS_DIR))
@@ -24,22 +26,24 @@ VIEWS_SDC := $(FLOW_DIR)/constraints/views.sdc $(FLOW_DIR)/constraints/kortrijk_
 # Views
 # ============================================================================
 
-views: $(VIEWS_NAME).lef \
-       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib) \
-       $(if $(wildcard $(FLOW_OUT)/6_final.gds),$(VIEWS_NAME).gds)
+# The stage that the views come from is built first. The views are written
+# again when the content of the database, the scripts or the constraints
+# changes, or when the database is another stage's, whatever the file dates
+# say. Each corner's Liberty is written in a session of its own.
+views_run = mkdir -p $(VIEWS_LOGS) && \
+  $(VIEWS_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/views_layout.tcl \
+    > $(VIEWS_LOGS)/layout.log 2>&1 && \
+  for corner in $(VIEWS_CORNERS); do \
+    $(VIEWS_ENV) VIEWS_CORNER=$$corner openroad -no_init -exit $(FLOW_SCRIPTS)/views_liberty.tcl \
+      > $(VIEWS_LOGS)/liberty_$$corner.log 2>&1 || exit 1; \
+  done $(if $(filter 6_final,$(VIEWS_STAGE)),&& cp $(FLOW_OUT)/6_final.gds $(VIEWS_NAME).gds)
 
-$(VIEWS_NAME).lef: $(VIEWS_DB) $(FLOW_SCRIPTS)/views_layout.tcl $(FLOW_SCRIPTS)/settings.tcl
-	@mkdir -p $(VIEWS_LOGS)
-	$(VIEWS_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/views_layout.tcl \
-	  > $(VIEWS_LOGS)/layout.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/layout.log; exit 1; }
-
-# Each corner in a session of its own
-$(VIEWS_NAME)_%.lib: $(VIEWS_NAME).lef $(FLOW_SCRIPTS)/views_liberty.tcl $(VIEWS_SDC)
-	$(VIEWS_ENV) VIEWS_CORNER=$* openroad -no_init -exit $(FLOW_SCRIPTS)/views_liberty.tcl \
-	  > $(VIEWS_LOGS)/liberty_$*.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/liberty_$*.log; exit 1; }
-
-$(VIEWS_NAME).gds: $(FLOW_OUT)/6_final.gds
-	cp $< $@
+views: $(if $(filter 6_final,$(VIEWS_STAGE)),gds,place)
+	$(call flow_stage,views,$(VIEWS_NAME).lef, \
+	  $(VIEWS_DB) $(if $(filter 6_final,$(VIEWS_STAGE)),$(FLOW_OUT)/6_final.gds) \
+	  $(FLOW_SCRIPTS)/views_layout.tcl $(FLOW_SCRIPTS)/views_liberty.tcl \
+	  $(FLOW_SCRIPTS)/settings.tcl $(VIEWS_SDC), \
+	  $(views_run))
 
 # ============================================================================
 # Checks
@@ -53,7 +57,7 @@ check_run = $(VIEWS_ENV) CHECK_CORNER=$(2) CHECK_SIDE=$(3) \
 
 check-views: check-pins check-liberty check-abutment check-slvt
 
-check-pins: $(VIEWS_NAME).lef
+check-pins: views
 	$(PYTHON) scripts/pin_match.py $(VIEWS_NAME).lef
 
 # The flat side writes the figures that the view side compares against, so
@@ -78,5 +82,5 @@ check-abutment: views
 	done; \
 	exit $$status
 
-check-slvt: $(VIEWS_NAME).lef
+check-slvt: views
 	$(PYTHON) scripts/slvt_share.py $(VIEWS_NAME).v
