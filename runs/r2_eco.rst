@@ -134,7 +134,28 @@ two that changed in this run were run again by hand with the same inputs.
   clock tree check also failed once with its read_spef line taken out: 38,663
   loaded drivers without parasitics.
 
-4. What stays open
+4. From a clean checkout
+========================
+
+``make signoff NUM_CORES=8`` ran on a clean clone of commit c6fd132 with an
+empty HOME and a build folder of its own. It reproduced the flow exactly: the
+same detailed route reports, the same SPEF apart from its date, the same ECO
+timing, and a whole sign-off run with SIGNOFF PASS and the same recorded
+figures (the lock check is not applicable there, since the clone has no lock
+beside it). It took about 2 h 40 min in all: the route stage 57
+minutes, the ECO stage 52, sign-off 20.
+
+The own checks of that run exposed a fault of the Makefile: the views were
+taken from the placed database, because the stage of the views was chosen
+when make read its files, before 6_final.odb existed. The views and abutment
+checks then failed on views without a clock tree. The views now default to
+the final database, build it first and rerun on content (commit 12fe173).
+``make signoff`` again in the same clone at 12fe173, with every flow stage
+unchanged by content, wrote the views from 6_final.odb, passed the sign-off
+run again and gave the own check figures above, the views' early
+clock-to-output at SS and TT being the one miss.
+
+5. What stays open
 ==================
 
 - The views' early clock-to-output at SS and TT (above), in signoff/pending.

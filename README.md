@@ -69,8 +69,8 @@ simulation. `make signoff` builds the flow to GDS and the hand-off views
 GDS in build/views/), runs the whole `signoff` command and then every own
 check, including `make check-bad-inputs`, which gives each own check a bad
 input that it must reject. `make signoff SIGNOFF_FLAGS=--record` also writes
-runs/signoff.csv. From a clean checkout it takes about two and a half hours
-at 8 threads, most of it in the two detailed routes. Other targets
+runs/signoff.csv. From a clean checkout it took about 2 h 40 min at 8 threads
+(runs/r2_eco.rst), most of it in the two detailed routes. Other targets
 are `make cases`, `make bench`, `make synth`, `make place`, `make cts`,
 `make route`, `make eco` and `make gds`. Build products go to `build/`.
 
