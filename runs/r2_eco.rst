@@ -141,9 +141,8 @@ two that changed in this run were run again by hand with the same inputs.
 empty HOME and a build folder of its own. It reproduced the flow exactly: the
 same detailed route reports, the same SPEF apart from its date, the same ECO
 timing, and a whole sign-off run with SIGNOFF PASS and the same recorded
-figures (the lock check is not applicable there, since the clone has no lock
-beside it). It took about 2 h 40 min in all: the route stage 57
-minutes, the ECO stage 52, sign-off 20.
+figures (the lock check was not applicable in that run). It took about
+2 h 40 min in all: the route stage 57 minutes, the ECO stage 52, sign-off 20.
 
 The own checks of that run exposed a fault of the Makefile: the views were
 taken from the placed database, because the stage of the views was chosen
