@@ -60,3 +60,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1565
+
+# Outline fixed at RTL freeze from 48% starting utilization:
+# 259.2 um x 129.6 um, long edges north and south
+[[goal]]
+figure = "die_area_um2"
+max = 33593
