@@ -71,7 +71,7 @@ signoff: gds views
 # Continuous integration
 # ============================================================================
 
-ci: function fourstate place early check-floorplan scan-shift
+ci: function fourstate chain place early check-floorplan scan-shift
 
 clean:
 	rm -rf build/flow build/signoff

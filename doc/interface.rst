@@ -144,6 +144,11 @@ out_sos and out_eor are its inputs, unchanged. In a chain, the packet with hop
 count h therefore configures the instance at position h, counted from 0 at the
 first instance.
 
+A packet with a hop count above the last position passes every instance and
+leaves the chain with out_depth set to its hop count less the number of
+instances, so in the chain of six a hop count of 6 leaves with 0 and 7 with 1.
+The count cannot wrap below zero, because only a nonzero count is decremented.
+
 3. Function
 ===========
 

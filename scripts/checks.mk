@@ -1,14 +1,22 @@
 # ============================================================================
 # checks.mk
-# Four-state and scan shift simulation targets
+# Four-state, scan shift and chain simulation targets
 # ============================================================================
 
 CHECK_FLOW ?= $(or $(FLOW_BUILD),build/flow)
 
-.PHONY: fourstate scan-shift scan-shift-final fourstate-final
+.PHONY: fourstate scan-shift scan-shift-final fourstate-final chain chain-full
 
 fourstate:
 	scripts/fourstate.sh
+
+# Six abutted instances on the 8-row and the 64-row chain case
+chain:
+	scripts/chain.sh chain_short
+	scripts/chain.sh chain_full
+
+chain-full:
+	scripts/chain.sh chain_full
 
 # Runs on the placed database as it stands and never starts the flow
 scan-shift:

@@ -272,6 +272,42 @@ CASES = [
 
 
 # ============================================================================
+# Chain cases
+# ============================================================================
+
+CHAIN_INSTANCES = 6
+CHAIN_SEED      = 6
+
+# Bypass and reinject of each position, with bypass at position 2 and
+# re-injection off at position 4
+CHAIN_SETTINGS = [(0, 1), (0, 1), (1, 1), (0, 1), (0, 0), (0, 1)]
+
+# Packets of hop count 6 and 7 pass every position and leave the chain with 0
+# and 1, and 65535 leaves with 65529
+CHAIN_EXIT_HOPS = [6, 7]
+
+CHAIN_CASES = [
+    ("chain_short", 8),
+    ("chain_full",  64),
+]
+
+
+def case_chain(rng, height):
+    hops = list(range(CHAIN_INSTANCES)) + CHAIN_EXIT_HOPS
+    rng.shuffle(hops)
+    beats = []
+    for hop in hops:
+        if hop < CHAIN_INSTANCES:
+            bypass, reinject = CHAIN_SETTINGS[hop]
+            beats.append(config_packet(rng, height, bypass, reinject)._replace(depth=hop))
+        else:
+            beats.append(packet(hop, rng.getrandbits(128)))
+    beats += random_stripe(rng, height)
+    beats.append(packet(0xFFFF, rng.getrandbits(128), sos=1, eor=1))
+    return beats, hops
+
+
+# ============================================================================
 # Output
 # ============================================================================
 
@@ -289,6 +325,14 @@ def summary(name, beats, outputs, trace):
             f"ties {ties}  clamp low {low}  clamp high {high}")
 
 
+def chain_summary(name, beats, outputs, hops):
+    packets = sum(1 for beat in beats if beat.valid and beat.pkt)
+    valid_out = sum(1 for beat in outputs if beat.valid)
+    order = " ".join(str(hop) for hop in hops)
+    return (f"{name:<12} cycles {len(beats):>6}  packets {packets:>3}  out beats {valid_out:>6}  "
+            f"instances {CHAIN_INSTANCES}  seed {CHAIN_SEED}  hop order {order}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the Kortrijk-SPN replay cases.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases",
@@ -304,6 +348,14 @@ def main(argv=None):
         model.write_input_hex(args.out / f"{name}.in.hex", beats)
         model.write_output_hex(args.out / f"{name}.out.hex", outputs)
         print(summary(name, beats, outputs, trace))
+
+    for name, height in CHAIN_CASES:
+        rng = random.Random(CHAIN_SEED)
+        beats, hops = case_chain(rng, height)
+        outputs = model.run_chain(beats, CHAIN_INSTANCES)[-1]
+        model.write_input_hex(args.out / f"{name}.in.hex", beats)
+        model.write_output_hex(args.out / f"{name}.out.hex", outputs)
+        print(chain_summary(name, beats, outputs, hops))
 
 
 if __name__ == "__main__":
