@@ -32,6 +32,27 @@ layout.read(f"{build}/6_final.def", options)
 top = layout.cell(design)
 
 # ============================================================================
+# Port shapes
+# ============================================================================
+
+# The DEF reader puts port shapes on the pin purpose only, and the routed wire
+# ends at its access point inside the stub, short of the die edge. The shapes
+# are drawn on the metal as well, so that abutted instances join on the mask.
+port_shapes = 0
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    if info.datatype != 251 or not info.name.endswith(".PIN"):
+        continue
+    metal = layout.layer(info.layer, 0)
+    for shape in top.shapes(layer_index).each():
+        top.shapes(metal).insert(shape)
+        port_shapes += 1
+print(f"Port shapes drawn on metal {port_shapes}")
+if port_shapes == 0:
+    print("ERROR: no port shapes on the pin layers")
+    sys.exit(1)
+
+# ============================================================================
 # Cell layouts
 # ============================================================================
 
