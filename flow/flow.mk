@@ -122,8 +122,8 @@ FLOW_LATE := $(FLOW_COMMON) $(FLOW_SCRIPTS)/reports.tcl
 .PHONY: cts
 cts: place
 	$(call flow_stage,cts,$(FLOW_OUT)/4_cts.odb, \
-	  $(FLOW_OUT)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl \
-	  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_LATE), \
+	  $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/scan_chains.txt $(FLOW_SCRIPTS)/cts.tcl \
+	  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/scan_restitch.tcl $(FLOW_LATE), \
 	  $(call flow_openroad,cts))
 
 # ============================================================================
@@ -160,3 +160,6 @@ gds: eco
 	$(call flow_stage,final_image,$(FLOW_OUT)/6_final.png, \
 	  $(FLOW_OUT)/6_final.def $(FLOW_SCRIPTS)/layout_image.py, \
 	  env LAYOUT_STAGE=6_final $(flow_image))
+	$(call flow_stage,unit_image,$(FLOW_OUT)/6_final_units.png, \
+	  $(FLOW_OUT)/6_final.def $(FLOW_SCRIPTS)/unit_image.py, \
+	  env $(FLOW_ENV) klayout -zz -r $(FLOW_SCRIPTS)/unit_image.py)

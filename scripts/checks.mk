@@ -33,7 +33,7 @@ scan-shift:
 scan-shift-final:
 	@test -f $(CHECK_FLOW)/6_final.odb || \
 	  { echo "scan-shift-final: no $(CHECK_FLOW)/6_final.odb, run make final first"; exit 1; }
-	scripts/scan_shift.sh $(CHECK_FLOW)/6_final.odb $(CHECK_FLOW)/scan_chains.txt
+	scripts/scan_shift.sh $(CHECK_FLOW)/6_final.odb $(CHECK_FLOW)/4_scan_chains.txt
 
 fourstate-final: scan-shift-final
 	scripts/fourstate.sh build/scripts/scan_shift/kortrijk_spn.v \

@@ -377,14 +377,15 @@ proc reroute_late_leaves {head margin step band_y} {
 # Balance
 # ============================================================================
 
-# Pads each branch or leaf with delay buffers at its input until its latest
-# sink is within about half a buffer of the target
+# Pads each branch or leaf with delay buffers at its input up to the target.
+# A buffer is added only where it ends at most 0.3 of its delay past the
+# target, since the latest sink sets the insertion delay.
 proc balance {branches target buffer_delay} {
   set arrivals [sink_arrivals]
   set added 0
   foreach inst $branches {
     set time [latest $arrivals [sinks_below [output_net $inst]]]
-    set count [expr {int(floor(($target - $time) / $buffer_delay + 0.5))}]
+    set count [expr {int(floor(($target - $time) / $buffer_delay + 0.3))}]
     if {$count > 0} {
       puts [format "  %-40s %7.1f ps, %d delay buffers" [$inst getName] $time $count]
       pad [clock_input $inst] $count
@@ -430,5 +431,74 @@ proc attach_srams {sram_clocks} {
     drive_from [[clock_input $leaf] getNet] [list $pin] clk_sram [list $pin_x $pin_y]
     puts [format "%-40s beside %-30s %6.1f um" \
       [[$pin getInst] getName] [$leaf getName] [microns $distance]]
+  }
+}
+
+# ============================================================================
+# Input registers
+# ============================================================================
+
+# Leaf buffers of the registers that the stream inputs reach through buffers
+proc input_register_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach port [$block getBTerms] {
+    if {![string match in_* [$port getName]]} {
+      continue
+    }
+    set pending [list [$port getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+          lappend pending [output_net $inst]
+        } elseif {[string match SDFH* [[$inst getMaster] getName]] &&
+                  [[$iterm getMTerm] getName] eq "D"} {
+          set driver [driver_of [[$inst findITerm CLK] getNet]]
+          if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
+            lappend leaves [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    error "no register behind the stream inputs"
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+proc branch_summary {heads} {
+  set arrivals [sink_arrivals]
+  puts [format "%-28s %6s %9s %9s" Branch Sinks Earliest Latest]
+  foreach head $heads {
+    set times {}
+    foreach iterm [sinks_below [output_net $head]] {
+      if {[dict exists $arrivals $iterm]} {
+        lappend times [dict get $arrivals $iterm]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    puts [format "%-28s %6d %9.1f %9.1f" [$head getName] [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 }

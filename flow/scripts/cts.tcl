@@ -48,14 +48,42 @@ set_max_fanout 8 [current_design]
 # Buffers are kept off the SRAMs by default, which pulls most of the H-tree
 # into channel B, so that is switched off. The long-wire repair inside the
 # builder takes any buffer, so SLVT is kept out until the tree stands.
-set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_SL
 set_dont_use [get_lib_cells */*_SL]
+unset_dont_use [get_lib_cells */$clock_buffer]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 unset_dont_use [get_lib_cells */*_SL]
 set_dont_use $dont_use_cells
 
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Clock gates beside their branch roots
+# ============================================================================
+
+# Placement leaves each gate near its enable logic, and the gate then drives
+# the long wire to the root of its branch (65 ps at SS for the guidance
+# branch). Beside the root it drives one buffer input, and the trunk's
+# BUFx12 drives the long wire instead.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set roots {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend roots [$iterm getInst]
+    }
+  }
+  if {[llength $roots] != 1 || ![is_buffer [lindex $roots 0]]} {
+    continue
+  }
+  set root_box [[lindex $roots 0] getBBox]
+  $inst setLocation [expr {[$root_box xMin] - [[$inst getMaster] getWidth]}] [$root_box yMin]
+  puts [format "%-24s beside %s" [$inst getName] [[lindex $roots 0] getName]]
+}
+detailed_placement
 
 # ============================================================================
 # Trunk, detours and SRAM pins
@@ -82,8 +110,14 @@ estimate_parasitics -placement
 # Balance
 # ============================================================================
 
-# One BUFx12 beside its load adds about 24 ps at SS
-set delay_step 24.0
+# One SLVT BUFx12 beside its load adds about 19 ps at SS
+set delay_step 19.0
+
+# Input registers are clocked early, because the stream budget counts from
+# the mean register clock and the neighbour's data may change right after it
+set input_lead 35.0
+set input_leaves [input_register_leaves]
+puts "Input register leaves: [llength $input_leaves]"
 
 foreach {first typical} $detours {
   balance [list $first] $typical $delay_step
@@ -91,19 +125,36 @@ foreach {first typical} $detours {
 detailed_placement
 
 # Branches up to the slowest one, then every leaf up to the same arrival
+set input_branches {}
+set other_branches {}
+foreach head $branches {
+  set holds_inputs 0
+  foreach leaf [leaves_below [output_net $head]] {
+    if {$leaf in $input_leaves} {
+      set holds_inputs 1
+    }
+  }
+  lappend [expr {$holds_inputs ? "input_branches" : "other_branches"}] $head
+}
+set target [slowest $other_branches]
 for {set round 0} {$round < 2} {incr round} {
-  set target [slowest $branches]
-  set added [balance $branches $target $delay_step]
+  set added [balance $other_branches $target $delay_step]
+  incr added [balance $input_branches [expr {$target - $input_lead}] $delay_step]
   puts [format "Branch balance %d: target %.1f ps, %d delay buffers" $round $target $added]
   detailed_placement
 }
 
 set leaves {}
 foreach head $branches {
-  lappend leaves {*}[leaves_below [output_net $head]]
+  foreach leaf [leaves_below [output_net $head]] {
+    if {$leaf ni $input_leaves} {
+      lappend leaves $leaf
+    }
+  }
 }
 for {set round 0} {$round < 2} {incr round} {
   set added [balance $leaves $target $delay_step]
+  incr added [balance $input_leaves [expr {$target - $input_lead}] $delay_step]
   puts [format "Leaf balance %d: target %.1f ps, %d delay buffers" $round $target $added]
   detailed_placement
 }
@@ -111,6 +162,14 @@ estimate_parasitics -placement
 
 puts "\nClock tree before repair at SS\n"
 clock_summary ss
+puts ""
+branch_summary $branches
+
+# ============================================================================
+# Scan chains in leaf order
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # ============================================================================
 # Constraints on the built tree
@@ -127,12 +186,17 @@ timing_table {ss ff}
 # Repair at both corners
 # ============================================================================
 
-# Sign-off adds extracted parasitics, so hold is repaired with a margin. The
-# SRAM inputs alone need about 2,000 hold buffers for their 50 ps.
-set hold_margin 15
+# The margin is the hold slack that the block keeps for the chip. A scan
+# link inside one leaf has about 12 ps at FF without any buffer (clock to QN
+# 27 ps, hold 5 ps, uncertainty 10 ps). The platform bars the HB delay cells
+# with its *xp* pattern, and they are freed for hold repair alone, since one
+# of them replaces a chain of BUFx2.
+set hold_margin 11
 
 repair_timing -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 detailed_placement
 optimize_mirroring

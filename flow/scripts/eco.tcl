@@ -107,7 +107,10 @@ if {[timing_violations] == 0 && $slew_violations == 0} {
       puts "ECO: [lindex $step 0] stopped: $message"
     }
   }
-  repair_timing -hold -hold_margin 5
+  # The same hold margin as after the tree, now on extracted parasitics
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin 11
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
   # Only new and resized cells move
   set locked {}

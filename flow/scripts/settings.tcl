@@ -108,6 +108,7 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 set chain_count    8
 set chain_file     $flow_build/scan_chains.txt
+set leaf_chain_file $flow_build/4_scan_chains.txt
 set scan_band      5.0
 set scan_masters {
   DFFHQNx1 SDFHx1
