@@ -291,8 +291,11 @@ accepted from the second such edge on, as the interface states.
 6.3 Scan
 --------
 
-Every flip-flop is scanned, in eight chains stitched by placement. ASAP7 scan
-flip-flops have only an inverted output, so each chain inverts at every stage.
+Every flip-flop is scanned, in eight chains of equal length. The chains are
+first stitched by placed location and stitched again once the clock tree
+stands, leaf by leaf, so that a scan link crosses from one clock leaf to
+another only once per leaf (557 of 6,178 links). ASAP7 scan flip-flops have
+only an inverted output, so each chain inverts at every stage.
 The scan ports are declared in the RTL with scan_out tied low, and the layout
 flow connects them. In sign-off, scan_en is held at 0 by case analysis in the
 ``func`` mode and at 1 in ``shift``. The flow's own constraints leave scan_en
@@ -377,11 +380,23 @@ the die at fixed offsets, so abutted instances join. Static IR drop is at most
 2% per rail at the workload's power, with 4 mW for each SRAM.
 
 The clock root is the clk pin at the middle of the south edge. The clock gates
-are the first level of the tree, one for each unit region, and the SRAM clock
-pins hang on the register tree of their region. The tree must give an
-insertion delay of at most 350 ps at SS and a skew of at most 80 ps over every
-sink, SRAM clock pins included. LVT is the main flavour. SLVT is used only where
-timing needs it, and is at most 28% of the cells.
+are the first level of the tree, one for each unit region, and each gate is
+placed beside the root buffer of its branch, so the trunk drives the long
+wires. The SRAM clock pins hang on the register tree of their region. The
+tree must give an insertion delay of at most 350 ps at SS and a skew of at
+most 80 ps over every sink, SRAM clock pins included. It is built of SLVT
+BUFx12 buffers, because at SS an LVT tree of the same shape reached 345 ps
+before repair. Short branches and leaves are padded with single buffers up
+to the slowest branch.
+
+The registers behind the stream inputs are clocked about 35 ps (SS) earlier
+than the rest. The stream budget counts from the mean register clock, and
+the neighbour's output may change right after it, so an input register
+clocked late needs hold delay on every input. The port registers stay within
+the 50 ps that sign-off allows around their mean.
+
+LVT is the main flavour. SLVT is used only where timing needs it (the clock
+tree and repair), and is at most 28% of the cells.
 
 9. Budgets
 ==========

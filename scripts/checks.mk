@@ -39,3 +39,13 @@ fourstate-final: scan-shift-final
 	scripts/fourstate.sh build/scripts/scan_shift/kortrijk_spn.v \
 	  build/scripts/scan_shift/cells.v build/scripts/scan_shift/stubs.v \
 	  tb/cells/ICGx2_ASAP7_75t_L.v
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+.PHONY: buffer-report
+
+# Hold buffers of the final database by path class, clock buffers by role
+buffer-report:
+	CHECK_DB=$(CHECK_FLOW)/6_final.odb openroad -no_init -exit scripts/buffer_report.tcl
