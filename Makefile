@@ -58,7 +58,7 @@ check-bad-inputs:
 
 # Every own check runs even when an earlier one fails, and the target fails
 # if the command or any check did
-OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-views \
+OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-views views-manifest \
               check-bad-inputs
 
 signoff: gds views

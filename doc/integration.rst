@@ -5,71 +5,473 @@ Kortrijk-SPN integration notes
 Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
-port behaviour is given in the document *Kortrijk-SPN interface*.
+port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
+below names the run that gave it. Run R2 is the ECO round of commit 2ee9bab
+and its sign-off run, recorded in *R2: ECO round and sign-off*, and its
+figures stand until a later run replaces them.
 
-1. Abutment
-===========
+1. Placement
+============
 
-The macro is 259.2 um wide and 129.6 um high. Each out_* pin lies at the
-offset, layer and width of its in_* partner, so the east edge of one instance
-meets the west edge of the next. Instances are placed unmirrored (R0), each
-259.2 um east of the one before it. The stream pins are on M4 and M6.
+The macro is 259.2 um wide and 129.6 um high, with its long edges north and
+south (*Kortrijk-SPN specification*, section 7.1). The six instances are placed
+unmirrored (R0) in one row, each 259.2 um east of the one before it, so that
+their die edges touch. The row is 1,555.2 x 129.6 um. The placement of the
+instances, relative to the origin (x0, y0) of the first, is given below.
 
-The port budget is 350 ps on each side of the boundary, counted from the mean
-clock arrival at the registers. An output register of one instance drives the
-input register of the next through the two pin buffers and the short wires at
-the boundary, so the pair meets setup and hold without retiming as long as
-both instances see the clock at the same insertion delay, which the clock
-tree limit of 350 ps at SS with 80 ps of skew provides.
+.. table:: Placement of the six instances
 
-2. Clock, reset and configuration
-=================================
+   ========  =========  ===============  ===========  ==============================
+   Position  Hop count  Origin (um)      Orientation  Stream input from
+   ========  =========  ===============  ===========  ==============================
+   0         0          x0, y0           R0           The chip
+   1         1          x0 + 259.2, y0   R0           Position 0
+   2         2          x0 + 518.4, y0   R0           Position 1
+   3         3          x0 + 777.6, y0   R0           Position 2
+   4         4          x0 + 1036.8, y0  R0           Position 3
+   5         5          x0 + 1296.0, y0  R0           Position 4
+   ========  =========  ===============  ===========  ==============================
 
-All six instances share one clock, clk, and one reset, rst_n, both on the south
-edge of each instance at the same offset. The chip must deliver clk to the six
-clk pins with matched delay, because abutted stream paths have no slack for a
-clock offset between neighbours. rst_n must be held low for at least two
-cycles and released in the same cycle at every instance.
+The stream outputs of position 5 go to the chip. Only R0 is allowed. A flip
+about the y axis puts the stream inputs on the east edge, and a flip about the
+x axis moves the stream pins along their edges and swaps the clock and scan
+edges.
 
-Each instance adds a latency of 1,559 cycles, so a chain of six adds 9,354.
-After a reset, the chain is configured by six packets with hop counts 0 to 5,
-one for each instance, in any order before the first stripe. A packet with hop
-count h configures the instance at position h, counted from 0 at the west end.
+Each out_* pin lies at the offset, layer and width of its in_* partner, so the
+east edge of one instance meets the west edge of the next. The 148 stream pins
+of each edge are on M4 and M6. The other pins are listed below, with the
+centre of each pin along its edge. The abstract LEF is the reference for every
+shape.
 
-3. Power
+.. table:: Clock, reset, scan and supply pins
+
+   ===========================  ====  =====  ==========================================
+   Pin                          Edge  Layer  Position along the edge
+   ===========================  ====  =====  ==========================================
+   clk                          S     M5     x = 129.564 um
+   rst_n                        S     M5     x = 127.548 um
+   scan_en                      N     M5     x = 218.316 um
+   scan_in[7:0], scan_out[7:0]  N     M5     x = 219.32 to 234.78 um, scan_in[i] and
+                                             scan_out[i] alternating from i = 0
+   VDD                          top   M9     12 straps 1.6 um wide, left edges at
+                                             x = 10.72 + 21.6 k um (k = 0 to 11),
+                                             y = 2.151 to 127.449 um
+   VSS                          top   M9     12 straps 1.6 um wide, left edges at
+                                             x = 7.52 + 21.6 k um (k = 0 to 11),
+                                             y = 2.151 to 127.449 um
+   ===========================  ====  =====  ==========================================
+
+The instance pitch of 259.2 um is 12 strap pitches of 21.6 um, so the M9
+straps of the row keep one pitch across the seams. The M8 straps run the full
+width of the die at fixed offsets, so the grids of abutted instances join on
+M8. The abstract carries the block's own obstructions on M1 to M9.
+
+2. Clock
 ========
 
-The supply pins VDD and VSS are M9 straps over the whole height of the macro.
-The M8 straps run the full width of the die at fixed offsets, so the grids of
-abutted instances join on M8. The chip feeds the grid from its bumps on M9.
+2.1 Frequency and modes
+-----------------------
 
-4. Scan
+All six instances run from one clock, clk, at 1.0 GHz in the func mode
+(scan_en = 0) and at up to 200 MHz in the shift mode (scan_en = 1). The
+block's tree starts at its clk pin, with clock gates as its first level, and
+reaches every register and SRAM clock pin of the instance.
+
+2.2 Insertion delay
+-------------------
+
+The chip's clock tree ends at the six clk pins and must balance against the
+insertion delay inside the block. The table gives the block's clock arrival
+at its registers in run R2. The Liberty views give the same tree as the
+min_clock_tree_path and max_clock_tree_path arcs of clk, which a clock tree
+tool can take as the pin's insertion delay.
+
+.. table:: Clock arrival inside one instance, R2
+
+   ======  ==================  ==================  =========================
+   Corner  Mean at registers,  Mean at registers,  clk arcs of the Liberty
+           views' SPEF         sign-off run        view, rise, min to max
+   ======  ==================  ==================  =========================
+   SS      309.8 ps            316.8 ps            285.2 to 337.6 ps
+   TT      233.5 ps            238.3 ps            214.7 to 254.6 ps
+   FF      190.2 ps            193.7 ps            173.3 to 208.4 ps
+   ======  ==================  ==================  =========================
+
+The first column is measured with the netlist and SPEF of the views and is
+the insertion delay that the integration SDC uses (section 6). The sign-off
+run extracts its own parasitics. Over every sink, SRAM clock pins included,
+the insertion at SS is 339.1 ps against the limit of 350 ps, and the skew is
+41.3 ps against 80 ps (R2).
+
+The block was timed with clk driven by a BUFx2_ASAP7_75t_L, which gives an
+edge of 13.2 ps at SS into the pin's 1.3 fF (R2). A slower edge at the pin adds
+to the insertion delay.
+
+2.3 Offset between neighbours
+-----------------------------
+
+The chip must deliver clk to the six pins with matched arrival. The stream
+paths across a seam run from the output register of one instance to the input
+register of the next, so a clock offset between the two moves their slack one
+for one. The table gives the offset that the boundary paths of two abutted
+instances allow, taken from their slack with no offset. The offset is the
+arrival at the east instance's clk pin less the arrival at the west
+instance's.
+
+.. table:: Allowed clock offset between neighbours, R2
+
+   ==========================  ===========  ====================================
+   Offset                      Limit        Set by
+   ==========================  ===========  ====================================
+   East instance later         +64.6 ps     Boundary hold at FF (front_eor of
+                                            the east instance)
+   East instance earlier       -513.2 ps    Boundary setup at SS (gate_enable
+                                            of the east instance)
+   ==========================  ===========  ====================================
+
+The pair was timed flat, with the netlist and SPEF of each instance, at SS and
+FF. Timing it with the east clock shifted by +64 ps at FF and by -513 ps at SS
+left +0.6 ps of hold and +0.2 ps of setup. The limits already hold the block's
+clock uncertainty (30 ps setup, 10 ps hold) and its 5% on-chip variation, but
+not the chip's own uncertainty or the variation on its clock wires, which the
+chip must subtract from them. The TT corner was not timed for the pair. A
+clock that runs along the row should reach the east end first, because a late
+east instance uses up hold margin and an early one only setup margin.
+
+3. Reset
+========
+
+rst_n is synchronous and active low, and is sampled by one register on the
+free-running clock of each instance. The rules below are those of the
+*Kortrijk-SPN interface*, section 6, and the *Kortrijk-SPN specification*,
+section 6.2.
+
+.. table:: Reset requirements
+
+   ===================================  =========================================
+   Requirement                          Value
+   ===================================  =========================================
+   Length                               rst_n low for at least two consecutive
+                                        rising edges of clk
+   Release                              rst_n sampled high at the same edge at all
+                                        six instances
+   Timing at the pin                    Budget of 500 ps from the mean register
+                                        clock arrival (section 6)
+   First beat accepted                  At the second rising edge with rst_n high
+   After scan shift                     A reset before functional use
+   ===================================  =========================================
+
+The chip must drive rst_n from a register on clk, because the block has no
+synchronizer. A reset clears the active configuration of every instance to
+bypass 0, reinject 1 and a stripe height of 1,440 rows, and discards every beat
+in flight. SRAM contents are not reset.
+
+4. Configuration of the chain
+=============================
+
+After a reset, each instance is configured by one packet whose hop count is
+its position, counted from 0 at the west end (*Kortrijk-SPN interface*,
+section 2.4). The six packets may be sent in any order, after the reset and
+before the first stripe. An instance whose reset values suit the frame needs
+no packet.
+
+.. table:: Hop count by position
+
+   =========  ===================================================
+   Hop count  Effect
+   =========  ===================================================
+   0          Configures position 0
+   1 to 5     Configures position 1 to 5, forwarded by the
+              positions before it with the count decremented
+   6 or more  Passes all six and leaves the chain with the hop
+              count less 6
+   =========  ===================================================
+
+A packet takes effect in stream order, so a stripe sent after the packets
+uses the new values at every instance. Each instance adds a latency of 1,559
+cycles, so a beat leaves the chain 9,354 cycles after it enters.
+
+5. Power
+========
+
+5.1 Power on the workload
+-------------------------
+
+The figures come from the power check of the R2 sign-off run, on the final
+netlist with its parasitics, at TT (0.70 V, 25 C) in the func mode at 1.0 GHz.
+The activity is the testbench's workload run, one random stripe of 512 x 64
+pixels over 34.3 us, during which the pipeline clock runs throughout. The
+breakdown by group is that of the power report.
+
+.. table:: Power on the workload, R2
+
+   =====================  ============  ==============  =========
+   Group                  One instance  Six instances   Share
+   =====================  ============  ==============  =========
+   Clock network          11.09 mW      66.6 mW         18.6%
+   Registers              11.79 mW      70.8 mW         19.7%
+   SRAM                   27.92 mW      167.5 mW        46.8%
+   Logic                  8.92 mW       53.5 mW         14.9%
+   Total                  59.73 mW      358.4 mW        100%
+   =====================  ============  ==============  =========
+
+Leakage is 0.59 mW of each instance's total. The SRAM row is an estimate. The
+SRAM's Liberty gives 11.92 mW for the four SRAMs, and the sign-off
+configuration adds the specification's 4 mW for each SRAM, 16.0 mW in all. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The supply current at 0.70 V is 85.3 mA per instance and 512 mA for six.
+
+The Liberty views carry no power data, so a power tool that reads them alone
+sees none for the macro. The chip takes the figures above, or runs its own
+analysis on the netlist and SPEF.
+
+5.2 Static IR drop
+------------------
+
+The specification allows a static drop of 2% on each rail at the workload's
+power (*Kortrijk-SPN specification*, section 8), which is taken here as the
+whole drop from the bumps to the cells. The block's own share was measured
+with ideal supplies on its 12 M9 pin straps per rail. The shares are given
+below.
+
+.. table:: IR drop budget per rail, at 0.70 V
+
+   ===============================================  ========  =======
+   Share                                            Percent   mV
+   ===============================================  ========  =======
+   Total, specification                             2.00%     14.0
+   Block, M9 pins to cells, R2 (VDD and VSS)        1.14%     7.98
+   Chip, bumps to the M9 pins of every instance     0.86%     6.0
+   ===============================================  ========  =======
+
+The chip's grid must therefore hold its drop to the M9 pins of each instance
+to 6.0 mV per rail while all six draw their workload current. The analysis is
+static only.
+
+6. Timing at the boundary
+=========================
+
+6.1 Port budgets
+----------------
+
+Each side of a boundary owns 350 ps of the cycle, counted from the mean
+clock arrival at the block's registers (*Kortrijk-SPN specification*,
+section 9). The integration SDC states the budgets against the clock edge at
+the block's clk pin, where the chip sees them, so each delay holds the
+insertion delay T of section 2.2 as well. The budgets are listed below.
+
+.. table:: Port budgets
+
+   ========================  ======  ==================  ==================
+   Ports                     Mode    Maximum delay       Minimum delay
+   ========================  ======  ==================  ==================
+   in_*                      both    T + 350 ps          T
+   out_*                     both    350 ps - T          -T
+   rst_n                     both    T + 500 ps          T
+   scan_en, scan_in[7:0]     func    T + 350 ps          T
+   scan_out[7:0]             func    350 ps - T          -T
+   scan_en, scan_in[7:0]     shift   T + 1,250 ps        T
+   scan_out[7:0]             shift   1,250 ps - T        -T
+   ========================  ======  ==================  ==================
+
+An input must therefore arrive at the pin no later than T + 350 ps after the
+clock edge at the clk pin and must not change before T. Note that a minimum
+input delay of 0 at the clk pin would let the data reach the input registers
+about T before their clock does. Timed that way, one instance reads a hold
+miss of -169.0 ps at FF and -270.5 ps at SS (R2 views).
+
+6.2 Integration SDC
+-------------------
+
+The integration SDC, kortrijk_spn_integration.sdc in the views folder (in ps
+and fF), holds the clock, the uncertainty and derates of the block's
+sign-off, the port drivers and loads, the budgets of section 6.1 and the case
+analysis of each mode. One file serves both modes and every corner. The mode
+and corner are chosen by two Tcl variables set before the file is read.
+
+.. table:: Variables of the integration SDC
+
+   =========================  ===============  ==========================================
+   Variable                   Values           Effect
+   =========================  ===============  ==========================================
+   kortrijk_spn_mode          func (default),  func: clk at 1.0 ns and scan_en at 0.
+                              shift            shift: clk at 5.0 ns and scan_en at 1
+   kortrijk_spn_corner        ss (default),    Selects the insertion delay T of the
+                              tt, ff           corner, from the first column of the
+                                               table in section 2.2
+   kortrijk_spn_insertion     ps               Replaces T, for a netlist whose tree has
+                                               other figures
+   =========================  ===============  ==========================================
+
+The chip uses the file in three ways. It times one instance alone with the
+netlist and the SPEF of a corner, under the clock, uncertainty and derates of
+the block's sign-off, with its own timer. It takes the budgets as the limits for its own
+paths to the inputs of position 0, from the outputs of position 5, to rst_n
+and to and from the scan ports, setting the matching delays on those nets in
+its top-level constraints. And it carries the case analysis of each mode into
+its own mode constraints, with scan_en at 0 on all six instances in func and
+at 1 in shift. The file constrains the ports of kortrijk_spn, so it is not
+read as it is at the chip's top level.
+
+One instance timed in OpenSTA with the file, the netlist and the SPEF of the
+views gave the slack below (R2 views), so the block meets every budget of the
+file. The worst hold path is that of the sign-off run (+4.7 ps at FF, the
+write data of SRAM G0). Port paths read up to 29.4 ps away from the flow's
+own constraints, which count the budgets from the derated clock at one
+register near the mean arrival rather than from the mean itself.
+
+.. table:: One instance timed with the integration SDC, R2 views
+
+   ======  ==========  =========  ==========  =========
+   Corner  func setup  func hold  shift       shift
+                                  setup       hold
+   ======  ==========  =========  ==========  =========
+   SS      +176.8 ps   +26.3 ps   +3,479 ps   +29.8 ps
+   TT      +287.4 ps   +14.1 ps   +3,540 ps   +14.1 ps
+   FF      +338.8 ps   +4.7 ps    +3,577 ps   +5.9 ps
+   ======  ==========  =========  ==========  =========
+
+In shift, OpenSTA reports 12,420 unconstrained endpoints with this file, as
+with the flow's shift constraints, because scan_en at 1 disables the checks
+at the D pins of the scan flip-flops. The file loads without a warning
+against the netlist and against the SS Liberty view.
+
+6.3 Liberty views at the boundary
+---------------------------------
+
+The Liberty models are optimistic for hold on the stream boundary. They carry
+no on-chip variation on their setup and hold arcs, and their one
+clock-to-output arc per output is made with the late pin capacitances, so in
+run R2 the boundary hold read 31.6 ps better with the models than flat at SS
+and 19.2 ps better at FF. The chip must keep that margin on the boundary, or
+time it flat with the netlists and SPEF. The models also take an ideal input
+slew, worth about 8 ps of setup at in_valid. The port budgets count from the
+mean register clock arrival, which a Liberty model cannot express, so the chip
+adds the insertion delay itself as the integration SDC does.
+
+7. Scan
 =======
 
 Each instance has eight scan chains from scan_in[i] to scan_out[i] on its north
-edge, with scan_en. The layout of run R2 holds 774, 774 and six times 773
-flip-flops in its chains. Every scan flip-flop inverts, so chains 0 and 1
-pass their input unchanged and chains 2 to 7 invert it. scan_out is low while
-scan_en is low. A reset is needed after shift.
+edge, shifted with scan_en high at up to 200 MHz. ASAP7 scan flip-flops have
+only an inverted output, so every stage inverts, and a chain of an even
+length passes its input unchanged. The chains of run R2 are listed below.
 
-5. Views
+.. table:: Scan chains of one instance, R2
+
+   ======  =========================  ==========  ================
+   Chain   Ports                      Flip-flops  scan_out against
+                                                  scan_in
+   ======  =========================  ==========  ================
+   0       scan_in[0], scan_out[0]    774         Same
+   1       scan_in[1], scan_out[1]    774         Same
+   2 to 7  scan_in[i], scan_out[i]    773 each    Inverted
+   ======  =========================  ==========  ================
+
+The chains hold all 6,186 flip-flops. Their order is set by the layout flow,
+which writes it with the inversion at every stage into its build folder
+(scan_chains.txt in run R2). Each chain end is gated with scan_en,
+so scan_out is low while scan_en is low. The six instances are not joined by
+scan, so the chip connects 48 chains, or concatenates them on the north edges.
+A reset is required after shift, because shift rewrites every flip-flop.
+
+8. Views
 ========
 
-The hand-off views are built by ``make views`` into build/views: the abstract
-LEF, Liberty models at SS, TT and FF (each written with one corner loaded and
-from constraints without a driving cell on the ports), the netlist with and
-without supply pins, SPEF and SDC for each corner, and the GDS. In run R2 the
-clock reaches the registers at 317 ps on average at SS and 194 ps at FF, and
-two abutted instances met setup and hold on every boundary path at SS and FF,
-both flat and with the Liberty models.
+``make views`` writes the views into build/views from the final database, and
+``make views-sdc`` adds the integration SDC. ``make views-manifest
+VIEWS_RUN=name`` then writes MANIFEST.txt with the size and SHA-256 of every
+file, the commit of the checkout and whether it was clean, the database and
+the run name. It fails when an expected view is missing or empty, and when the
+insertion delays of the integration SDC are not those of the views. The corners
+are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each file of
+the folder and its use are given below, a row each.
 
-The Liberty models are optimistic for hold on the stream boundary. They carry
-no on-chip variation on their setup and hold arcs, and their one clock-to-output
-arc per output is made with the late pin capacitances, so in run R2 the
-boundary hold read 31.6 ps better with the models than flat at SS and 19.2 ps
-better at FF. The chip must
-keep that margin on the boundary, or time it flat with the netlists and SPEF
-as the project's abutment script does. The models also take an ideal input
-slew, worth about 8 ps of setup at in_valid, and the port budgets count from
-the mean register clock arrival (310 ps at SS, 190 ps at FF in R2), which a
-Liberty model cannot express, so the chip adds that insertion delay itself.
+.. table:: Files of the views folder
+
+   ================================  ======  ================================================
+   File                              Corner  Analysis and use
+   ================================  ======  ================================================
+   kortrijk_spn.gds                  all     Layout for the chip's GDS merge and DRC
+   kortrijk_spn.lef                  all     Abstract for placement and routing, with the
+                                             pins, the obstructions and the M9 supply pins
+   kortrijk_spn_ss.lib               SS      Setup (max) at the chip, and the clock tree
+                                             arcs for insertion at SS
+   kortrijk_spn_tt.lib               TT      Typical timing
+   kortrijk_spn_ff.lib               FF      Hold (min) at the chip
+   kortrijk_spn.v                    all     Netlist for flat timing with the SPEF and for
+                                             gate-level simulation
+   kortrijk_spn_pg.v                 all     Netlist with VDD and VSS, for the chip's LVS
+                                             and supply connection
+   kortrijk_spn_ss.spef              SS      Parasitics for flat setup timing with the
+                                             netlist
+   kortrijk_spn_tt.spef              TT      Parasitics for flat timing at TT
+   kortrijk_spn_ff.spef              FF      Parasitics for flat hold timing with the
+                                             netlist
+   kortrijk_spn_ss.sdc               SS      Constraints with which the SS view was written
+   kortrijk_spn_tt.sdc               TT      Constraints with which the TT view was written
+   kortrijk_spn_ff.sdc               FF      Constraints with which the FF view was written
+   kortrijk_spn_integration.sdc      all     Constraints of one instance by mode and corner
+                                             (section 6.2)
+   MANIFEST.txt                      all     Sizes, SHA-256, commit, database and run name
+   logs/, checks/                    all     Logs of the views run and results of the
+                                             project's own checks on the views
+   ================================  ======  ================================================
+
+A Liberty file written for one side of a corner, early or late, takes a row of
+its own in this table. ASAP7 has one set of extraction rules, so the three
+SPEF files are one extraction and are identical.
+
+The SDC file of each corner is a record of how its Liberty view was written.
+Its port delays count from the clk pin and it holds no mode, so the netlist
+timed with it reads input hold misses (-190.8 ps at FF on scan_en, R2 views).
+The netlist is timed with the integration SDC instead.
+
+9. Known weaknesses
+===================
+
+The weaknesses known at run R2 are listed below with their figures.
+
+.. table:: Known weaknesses, R2
+
+   =============================================  ==============================  ====================================
+   Weakness                                       Figure                          Effect on the chip
+   =============================================  ==============================  ====================================
+   Stream pins open at the seam in the GDS        148 pins, metal ends 0.176 to   The R2 GDS does not join abutted
+                                                  0.228 um short of the die edge  instances on the mask. The GDS
+                                                                                  stream now draws the port shapes
+                                                                                  on the metal, and a GDS written
+                                                                                  since must pass the seam check
+   Early clock-to-output of the Liberty views     15.9 ps (SS), 11.7 ps (TT),     Hold at the chip on out_* reads
+   later than the macro's                         9.3 ps (FF), limit 10 ps        optimistic. Open in sign-off
+   Liberty views optimistic for boundary hold     31.6 ps (SS), 19.2 ps (FF)      Keep the margin or time flat
+   Ideal input slew in the Liberty views          About 8 ps of setup at          Small optimism on input setup
+                                                  in_valid
+   Hold margin at FF                              +4.7 ps, SRAM G0 write data     Inside the 4 to 6 ps by which flat
+                                                                                  timing at a top can read worse
+   Clock insertion at SS                          339.1 ps of 350 ps              10.9 ps left to the limit
+   Allowed clock offset, east instance later      +64.6 ps at FF                  Tight for a clock run west to east
+   Pair not timed at TT                           -                               Offsets hold at SS and FF only
+   Corner SDC files count from the clk pin        -190.8 ps hold at FF when the   Use the integration SDC for the
+                                                  netlist is timed with them      netlist
+   Liberty views carry no power and a cell area   16,188.6 um2 against a die of   Power and area reports that read the
+   below the die                                  33,592.3 um2                    views undercount the macro
+   SRAM timing from a typical view only           Double derate, 10%              Paths at the SRAMs are estimates
+   SRAM power estimated                           11.92 mW Liberty plus 16.0 mW   Power and IR drop are estimates
+   Activity without cell delays                   -                               Glitch power is left out
+   IR drop static, ideal supplies at M9           1.14%                           Dynamic drop not analysed
+   DRC deck run on part of the die                68 of 338 windows, and 35,191   The chip's DRC can find markers
+                                                  stock markers in 15 rules not   in the windows not run
+                                                  judged
+   LVS by tracing only                            No device extracted, SRAM as    The chip's LVS is the first with
+                                                  its LEF pins                    devices extracted
+   No antenna rules in the kit                    -                               Antenna not checked
+   Equivalence with scan_en at 0 only             scan_out not compared           Scan logic checked by simulation
+                                                                                  only
+   clk pin declared USE SIGNAL in the LEF         -                               The chip's clock tree tool may
+                                                                                  need clk named as a clock pin
+   Scan chain order not in the views folder       -                               Taken from the flow's build folder
+   =============================================  ==============================  ====================================
+
+The early clock-to-output, the FF hold margin and the clock insertion are also
+listed in *R2: ECO round and sign-off*, section 5.

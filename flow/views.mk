@@ -55,10 +55,16 @@ check_run = $(VIEWS_ENV) CHECK_CORNER=$(2) CHECK_SIDE=$(3) \
   sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/$(1).tcl \
   > $(VIEWS_LOGS)/$(1)_$(2)_$(3).log 2>&1
 
-check-views: check-pins check-liberty check-abutment check-slvt
+check-views: check-pins check-seam check-liberty check-abutment check-slvt
 
 check-pins: views
 	$(PYTHON) scripts/pin_match.py $(VIEWS_NAME).lef
+
+# Two instances of the GDS abutted, the pair written for viewing
+.PHONY: check-seam
+check-seam: views
+	$(PYTHON) scripts/seam_check.py --platform $(FLOW_PLATFORM) --pair build/seam/kortrijk_spn_pair.gds \
+	  $(VIEWS_NAME).gds $(VIEWS_NAME).lef
 
 # The flat side writes the figures that the view side compares against, so
 # only a failed flat run stops the loop
@@ -84,3 +90,18 @@ check-abutment: views
 
 check-slvt: views
 	$(PYTHON) scripts/slvt_share.py $(VIEWS_NAME).v
+
+# ============================================================================
+# Integration SDC and manifest
+# ============================================================================
+
+VIEWS_RUN ?= unnamed
+
+.PHONY: views-sdc views-manifest
+
+views-sdc:
+	mkdir -p $(VIEWS_OUT)
+	cp $(FLOW_DIR)/constraints/integration.sdc $(VIEWS_NAME)_integration.sdc
+
+views-manifest: views views-sdc
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_OUT) --database $(VIEWS_DB) --run $(VIEWS_RUN)

@@ -61,6 +61,26 @@ else
 fi
 
 # ============================================================================
+# Chain run: one depth bit flipped in the expected output
+# ============================================================================
+
+python3 - tests/cases/chain_short.out.hex "$work/chain_flipped.out.hex" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().split()
+# Line 100 is a pixel beat of the stripe, behind the exit packets
+value = int(lines[99], 16)
+if (value >> 148) & 1 or lines[99] == "f" * 46:
+    sys.exit("line 100 of the expected output is not a pixel beat")
+lines[99] = f"{value ^ (1 << 128):046x}"
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+EOF
+if [ $? -eq 0 ]; then
+  expect_failure chain scripts/chain.sh chain_short "$work/chain_flipped.out.hex"
+else
+  cannot chain
+fi
+
+# ============================================================================
 # Scan shift: one chain broken by a scan input tied low
 # ============================================================================
 
@@ -68,7 +88,7 @@ netlist=$work/broken_chain.v
 printf 'read_db %s\nwrite_verilog %s\n' "$flow/6_final.odb" "$netlist" > "$work/write_netlist.tcl"
 openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
 # The first scan flop of chain 0 in the chain list loses its scan input
-first=$(awk '$1 == 0 && $2 == 0 {print $4}' "$flow/scan_chains.txt")
+first=$(awk '$1 == 0 && $2 == 0 {print $4}' "$flow/4_scan_chains.txt")
 python3 - "$netlist" "$first" <<'EOF'
 import re, sys
 path, instance = sys.argv[1], sys.argv[2]
@@ -81,7 +101,7 @@ if count != 1:
 open(path, "w").write(text)
 EOF
 if [ $? -eq 0 ] && [ -n "$first" ]; then
-  expect_failure scan_shift scripts/scan_shift.sh "$netlist" "$flow/scan_chains.txt"
+  expect_failure scan_shift scripts/scan_shift.sh "$netlist" "$flow/4_scan_chains.txt"
 else
   cannot scan_shift
 fi
@@ -157,6 +177,85 @@ if shift_constraints "$views/kortrijk_spn_ff.lib" "$work/hold_300ps.lib" hold_ri
     "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/abutted_timing.tcl
 else
   cannot abutted_timing
+fi
+
+# ============================================================================
+# Seam: one east pin 0.5 um off, an M8 shape 20 nm from the east strap
+# ============================================================================
+
+# Each bad GDS runs only the part of the seam check that it breaks, so a
+# miss of another part cannot stand in for the rejection
+python3 - "$views/kortrijk_spn.gds" "$work/seam_pin_moved.gds" <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+name = "out_depth[0]"
+labels = [(index, shape.text.trans.disp) for index in layout.layer_indexes()
+          for shape in top.shapes(index).each(db.Shapes.STexts) if shape.text_string == name]
+if len(labels) != 1:
+    sys.exit(f"no single label {name}")
+number, point = layout.get_info(labels[0][0]).layer, labels[0][1]
+# The pin shape and its label move north, the drawn wire stays
+moved = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.layer != number or info.datatype == 0:
+        continue
+    shapes = top.shapes(index)
+    for shape in list(shapes.each_touching(db.Box(point, point))):
+        shapes.transform(shape, db.Trans(0, round(0.5 / layout.dbu)))
+        moved += 1
+if moved < 2:
+    sys.exit(f"pin shape of {name} not found")
+layout.write(sys.argv[2])
+EOF
+if [ $? -eq 0 ]; then
+  expect_failure seam_pins python3 scripts/seam_check.py --parts pins "$work/seam_pin_moved.gds" "$views/kortrijk_spn.lef"
+else
+  cannot seam_pins
+fi
+
+python3 - "$views/kortrijk_spn.gds" "$work/seam_extra_shape.gds" <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+east = top.bbox().right
+# M8 drawing; the highest strap on the east edge gets a shape 20 nm above
+# its end, against 40 nm of minimum M8 spacing
+shapes = top.shapes(layout.find_layer(80, 0))
+ends = [shape.bbox() for shape in shapes.each() if shape.bbox().right == east]
+if not ends:
+    sys.exit("no M8 shape on the east edge")
+strap = max(ends, key=lambda box: box.top)
+step = round(0.02 / layout.dbu)
+shapes.insert(db.Box(east - 10 * step, strap.top + step, east, strap.top + 3 * step))
+layout.write(sys.argv[2])
+EOF
+if [ $? -eq 0 ]; then
+  expect_failure seam_spacing python3 scripts/seam_check.py --parts spacing "$work/seam_extra_shape.gds" "$views/kortrijk_spn.lef"
+else
+  cannot seam_spacing
+fi
+
+# ============================================================================
+# Views manifest: the abstract LEF left out of the folder
+# ============================================================================
+
+# The folder is a tree of links to the views. Each link is removed before a
+# file takes its place, so nothing is written through it into the views.
+no_lef=$work/views_no_lef
+cp -as "$(realpath "$views")" "$no_lef" &&
+  rm -f "$no_lef/kortrijk_spn.lef" "$no_lef/MANIFEST.txt" "$no_lef/kortrijk_spn_integration.sdc" &&
+  cp flow/constraints/integration.sdc "$no_lef/kortrijk_spn_integration.sdc"
+if [ $? -eq 0 ]; then
+  expect_failure views_manifest python3 scripts/views_manifest.py "$no_lef" \
+    --database "$flow/6_final.odb" --run bad_input
+else
+  cannot views_manifest
 fi
 
 if [ $missed -ne 0 ] || [ $setup_failed -ne 0 ]; then

@@ -1,0 +1,136 @@
+# ============================================================================
+# integration.sdc
+# Constraints of one kortrijk_spn instance in the chip
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+# Set kortrijk_spn_mode (func or shift) and kortrijk_spn_corner (ss, tt or ff)
+# before this file is read. One session times one mode at one corner.
+if {![info exists kortrijk_spn_mode]} {
+  set kortrijk_spn_mode func
+}
+if {![info exists kortrijk_spn_corner]} {
+  set kortrijk_spn_corner ss
+}
+
+# A pattern that matches nothing is an error, so a renamed port stops the run
+# instead of leaving a path untimed
+proc kortrijk_spn_ports {pattern} {
+  set found [get_ports -quiet $pattern]
+  if {[llength $found] == 0} {
+    error "integration.sdc: no port matches '$pattern'"
+  }
+  return $found
+}
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# mode    period  scan_en  scan budget
+set kortrijk_spn_modes {
+  func    {1000   0        350}
+  shift   {5000   1        1250}
+}
+if {![dict exists $kortrijk_spn_modes $kortrijk_spn_mode]} {
+  error "integration.sdc: kortrijk_spn_mode is '$kortrijk_spn_mode', not func or shift"
+}
+lassign [dict get $kortrijk_spn_modes $kortrijk_spn_mode] period scan_enable scan_budget
+
+# Function holds scan_en low, so every flop takes D and the clock gates follow
+# their enable. Shift holds it high, so every flop takes SI and every clock
+# gate is open.
+set_case_analysis $scan_enable [kortrijk_spn_ports scan_en]
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+# The clock edge is at time 0 at the block's clk pin. The tree inside the
+# block is in its netlist and SPEF, so it is propagated from the pin.
+create_clock -name clk -period $period [kortrijk_spn_ports clk]
+set_propagated_clock [get_clocks clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the cell derate
+set sram_cells [get_lib_cells -quiet */fakeram7_256x256]
+if {[llength $sram_cells] == 0} {
+  error "integration.sdc: no library cell matches '*/fakeram7_256x256'"
+}
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set stream_inputs  [kortrijk_spn_ports in_*]
+set stream_outputs [kortrijk_spn_ports out_*]
+set reset_input    [kortrijk_spn_ports rst_n]
+set scan_inputs    [concat [kortrijk_spn_ports scan_en] [kortrijk_spn_ports scan_in*]]
+set scan_outputs   [kortrijk_spn_ports scan_out*]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [kortrijk_spn_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $stream_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $reset_input
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $scan_inputs
+
+set_load  5 $stream_inputs
+set_load  5 $stream_outputs
+set_load  5 $reset_input
+set_load 10 $scan_inputs
+set_load 10 $scan_outputs
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Budgets count from the mean clock arrival at the block's registers, which
+# is the insertion delay below after the edge at the clk pin, so every delay
+# carries that insertion. A minimum input delay of 0 at the pin would read as
+# a hold miss of about the insertion delay. The insertions are those of run
+# R2 with the netlist and SPEF of the views, and make views-manifest fails
+# when the views give others. kortrijk_spn_insertion set beforehand replaces
+# them.
+# corner  insertion
+set kortrijk_spn_insertions {
+  ss      309.8
+  tt      233.5
+  ff      190.2
+}
+if {![dict exists $kortrijk_spn_insertions $kortrijk_spn_corner]} {
+  error "integration.sdc: kortrijk_spn_corner is '$kortrijk_spn_corner', not ss, tt or ff"
+}
+set insertion [dict get $kortrijk_spn_insertions $kortrijk_spn_corner]
+if {[info exists kortrijk_spn_insertion]} {
+  set insertion $kortrijk_spn_insertion
+}
+
+# Stream interface, 350 ps on each side of the boundary
+set_input_delay  -clock clk -max [expr {$insertion + 350}] $stream_inputs
+set_input_delay  -clock clk -min $insertion                $stream_inputs
+set_output_delay -clock clk -max [expr {350 - $insertion}] $stream_outputs
+set_output_delay -clock clk -min [expr {-$insertion}]      $stream_outputs
+
+# Reset
+set_input_delay  -clock clk -max [expr {$insertion + 500}] $reset_input
+set_input_delay  -clock clk -min $insertion                $reset_input
+
+# Scan interface. In func the scan ports carry no data and keep the stream
+# budget, so that every path from and to them stays timed.
+set_input_delay  -clock clk -max [expr {$insertion + $scan_budget}] $scan_inputs
+set_input_delay  -clock clk -min $insertion                         $scan_inputs
+set_output_delay -clock clk -max [expr {$scan_budget - $insertion}] $scan_outputs
+set_output_delay -clock clk -min [expr {-$insertion}]               $scan_outputs
