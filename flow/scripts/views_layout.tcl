@@ -64,6 +64,10 @@ foreach corner {tt ff} {
 # Abstract
 # ============================================================================
 
+# The port keeps the signal type of the netlist, so the abstract would
+# declare clk USE SIGNAL. The database is not saved.
+[[ord::get_db_block] findBTerm clk] setSigType CLOCK
+
 # Written last, because make takes the abstract as the mark of a whole run
 write_abstract_lef $views_dir/$design_name.lef
 
