@@ -15,48 +15,48 @@ The findings and their fixes are listed below.
 
 .. table:: Review findings
 
-   ====  ==================================================  ========  ==================================================  ==============================
-   Id    Failing case                                        Severity  Fix or reason                                       Covered by
-   ====  ==================================================  ========  ==================================================  ==============================
-   R1    Window columns loaded with edge replication used    High      The window is a plain shift register. Each gather   edges, cases
+   ====  ==================================================  ========  ====================================================  ==============================
+   Id    Failing case                                        Severity  Fix or reason                                         Covered by
+   ====  ==================================================  ========  ====================================================  ==============================
+   R1    Window columns loaded with edge replication used    High      The window is a plain shift register. Each gather     edges, cases
          the rule of the previous row at the row wrap, so              clamps its row and column around the centre's
          pixel (1439, 0) read the next stripe's depth                  position, and the tag runs through a three-stage
                                                                        delay beside the window
-   R2    Configuration switched at the centre but was used   High      Configuration is taken at the decode point, one     packets, edges
+   R2    Configuration switched at the centre but was used   High      Configuration is taken at the decode point, one       packets, edges
          columns earlier and stages later, so a bypass                 beat ahead of the centre, and every beat carries
          packet after a stripe changed its last pixels                 its bypass and reinject bits to normalize
-   R3    Gathers read the window one cycle after the centre  High      Decode runs one beat ahead of the centre, then     edges, random
+   R3    Gathers read the window one cycle after the centre  High      Decode runs one beat ahead of the centre, then     e  dges, random
          had moved, so offset -2 missed its column                     row select at the centre, then column select
                                                                        (L = 1,559)
-   R4    Registered gate enable opened one edge late after   High      Enable's next state is in_valid at the pin, or an  gaps, reset
+   R4    Registered gate enable opened one edge late after   High      Enable's next state is in_valid at the pin, or an  g  aps, reset
          the clock had stopped, losing the sos beat of the             idle count below L, or rst_n low at the pin.
          next stripe or a lone packet                                  Minimum reset is two cycles
-   R5    Fill mask counted at the SRAM but tags were used    Medium    Reset clears the shared address counter, and each  reset
+   R5    Fill mask counted at the SRAM but tags were used    Medium    Reset clears the shared address counter, and each  r  eset
          later, so stale tags left the block after a reset             tag is qualified as it leaves the SRAM by a count
                                                                        of completed passes that saturates at three
-   R6    The kit's SRAM model ORs each write into the old    High      Own model of fakeram7_256x256 with a plain write,  edges, workload, four-state
-         word, so 0x1000 then 0x0001 read back 0x1001                  named as the macro model of every simulation        run
-   R7    Output flags followed unknown SRAM tags after       Medium    Output register on the free-running clock with     four-state run
+   R6    The kit's SRAM model ORs each write into the old    High      Own model of fakeram7_256x256 with a plain write,  e  dges, workload, four-state
+         word, so 0x1000 then 0x0001 read back 0x1001                  named as the macro model of every simulation          run
+   R7    Output flags followed unknown SRAM tags after       Medium    Output register on the free-running clock with     f  our-state run
          reset in a four-state simulation                              reset, and every stream output is low while
                                                                        out_valid is low
-   R8    The cell plan is twice the estimate and the locked  Medium    No change to the lock: the plan allows for the     synthesis record, insertion
-         limits have no goal on clock insertion or skew                spread of synthesis settings. The cell count is     and skew script
+   R8    The cell plan is twice the estimate and the locked  Medium    No change to the lock: the plan allows for the     s  ynthesis record, insertion
+         limits have no goal on clock insertion or skew                spread of synthesis settings. The cell count is       and skew script
                                                                        recorded at every synthesis, and an own script
                                                                        measures insertion and skew over every sink,
                                                                        SRAM clock pins included
-   S1    Shift mode holds scan_en at 1, and scan_en drives   High      The flow's own SDC leaves scan_en free, so shift    early run on P1, sign-off
-         every clock gate's test enable. A tool that leaves            paths get hold repair. Sign-off times registers     run R1 (shift mode)
+   S1    Shift mode holds scan_en at 1, and scan_en drives   High      The flow's own SDC leaves scan_en free, so shift      early run on P1, sign-off
+         every clock gate's test enable. A tool that leaves            paths get hold repair. Sign-off times registers       run R1 (shift mode)
          registers behind a gate held open untimed would               behind a gate whose test enable is held at 1: its
          pass a 20 ps shift hold miss at FF                            shift mode had no unconstrained endpoint, and
                                                                        timed 13,398 hold endpoints in R1
-   S2    The guidance bit layout, the neighbour order and    High      The interface fixes each field's bit range, the    cases, arith
+   S2    The guidance bit layout, the neighbour order and    High      The interface fixes each field's bit range, the    c  ases, arith
          the offset signs were not defined, so RTL and a               raster order of the neighbour bases and the signs
          model sharing one guess would pass every test                 of the offsets, and the model, the testbench and
                                                                        the RTL follow that table. With a_0 = 64, all
                                                                        other affinities zero and the north-west
                                                                        neighbour at 2000 around a centre of 1000, the
                                                                        output is 2000
-   ====  ==================================================  ========  ==================================================  ==============================
+   ====  ==================================================  ========  ====================================================  ==============================
 
 2. Smaller concerns
 ===================
@@ -74,7 +74,10 @@ The smaller concerns of the reviews were settled as follows.
    scan_en in the flow's SDC                   Left free, so shift paths get hold repair (S1)
    Outcome for H = 0                           A height field of zero leaves H as it was
    Idle gap longer than L                      The gaps run sends gaps of L, L + 1, L + 2 and 2L
-   256-bit G1 to G2 bus on M6 only             Open until global routing shows its congestion
+   256-bit G1 to G2 bus on M6 only             Closed. Global routing of R1 had no overflow
+                                               on any layer, with M6 at 9.5% of its
+                                               resources, and the detailed routes of R1
+                                               and R2 ended with no violation
    Channel width for hold buffers              At least 20 um each, checked by the floorplan script
    Second beat of a line buffer word           Taken from the input register, one cycle before the transport
                                                register, because the word is written at the edge that loads the

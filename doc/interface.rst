@@ -82,14 +82,14 @@ offset pair.
 
 .. table:: Guidance fields of a pixel beat
 
-   ===============  =============  ==========================================
-   Bits             Field          Coding
-   ===============  =============  ==========================================
-   8k+7 : 8k        a_k            Affinity of neighbour k, two's complement
-   64+6k+2 : 64+6k  o_row,k        Row offset of neighbour k, two's complement
-   64+6k+5 : 64+6k+3  o_col,k      Column offset of neighbour k, two's complement
-   127 : 112        m              Measured depth, 0 means no measurement
-   ===============  =============  ==========================================
+   =================  =============  ==========================================
+   Bits               Field          Coding
+   =================  =============  ==========================================
+   8k+7 : 8k          a_k            Affinity of neighbour k, two's complement
+   64+6k+2 : 64+6k    o_row,k        Row offset of neighbour k, two's complement
+   64+6k+5 : 64+6k+3  o_col,k        Column offset of neighbour k, two's complement
+   127 : 112          m              Measured depth, 0 means no measurement
+   =================  =============  ==========================================
 
 Each neighbour has a base position in the 3 x 3 block around the centre pixel.
 The bases are numbered in raster order, as given below. A positive row offset

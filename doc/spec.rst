@@ -32,14 +32,14 @@ The parameters below are fixed for this design.
 
 .. table:: Parameters
 
-   ===========  =======  ==========================================
-   Name         Value    Meaning
-   ===========  =======  ==========================================
-   NEIGHBORS    8        Neighbours in the sum, 6 to 8 accepted
-   L            1,559    Latency in cycles, limit 1,565
-   Stripe width 512      Columns, fixed
-   H            1..2047  Stripe height in rows, 1440 after reset
-   ===========  =======  ==========================================
+   ============  =======  ==========================================
+   Name          Value    Meaning
+   ============  =======  ==========================================
+   NEIGHBORS     8        Neighbours in the sum, 6 to 8 accepted
+   L             1,559    Latency in cycles, limit 1,565
+   Stripe width  512      Columns, fixed
+   H             1..2047  Stripe height in rows, 1440 after reset
+   ============  =======  ==========================================
 
 The clock is ``clk``, both as a port and as the SDC clock. The modes are
 ``func`` (clk at 1.0 ns, scan_en = 0) and ``shift`` (clk at 5.0 ns,
@@ -211,13 +211,13 @@ the first slot.
 
 .. table:: Line buffer half-word
 
-   ==============  ==========================================================
-   Bits            Content
-   ==============  ==========================================================
-   16 i + 15 : 16 i  Depth of the row i + 1 rows back, i = 0 to 5
-   96 + 4 j + 3 : 96 + 4 j  Tag of the row j + 1 rows back, j = 0 to 2
-   127 : 108       Written as zero
-   ==============  ==========================================================
+   ========================  ==========================================================
+   Bits                      Content
+   ========================  ==========================================================
+   16 i + 15 : 16 i          Depth of the row i + 1 rows back, i = 0 to 5
+   96 + 4 j + 3 : 96 + 4 j   Tag of the row j + 1 rows back, j = 0 to 2
+   127 : 108                 Written as zero
+   ========================  ==========================================================
 
 A tag is four bits: valid (bit 3), sos (bit 2), eor (bit 1) and pkt (bit 0).
 
@@ -409,7 +409,7 @@ The main budgets are collected below.
    Budget                Plan                                        Limit
    ====================  ==========================================  ==========
    Latency               1,559 cycles                                1,565
-   Cells                 27,288 at NEIGHBORS = 8, first synthesis     96,000
+   Cells                 27,288 at NEIGHBORS = 8, first synthesis    96,000
    Flip-flops            6,186 (window 784, guidance about 2,800)
    West and east pins    148 each on a 129.6 um edge
    Port delays           350 ps in and out, from the mean register

@@ -88,15 +88,16 @@ stands in signoff/pending. The table compares the main figures.
 
 .. table:: Routed design
 
-   ==================================  ===========  ==============
-   Figure                              Flow         Sign-off
-   ==================================  ===========  ==============
-   Setup WNS at SS                     -2.2 ps      +164.8 ps
-   Hold WNS at FF                      -4.7 ps      -4.7 ps
+   ==================================  ===============================  ==============
+   Figure                              Flow                             Sign-off
+   ==================================  ===============================  ==============
+   Setup WNS at SS                     -2.2 ps                          +164.8 ps
+   Hold WNS at FF                      -4.7 ps                          -4.7 ps
    Routing violations                  0
-   Insertion delay, skew at SS         337.0, 40.5 ps (own script, corrected in R2)
+   Insertion delay, skew at SS         337.0, 40.5 ps (own script,
+                                       corrected in R2)
    Standard cells                      37,885
    Hold buffers                        9,135
    SLVT share                          9.3%
    Utilization                         52%
-   ==================================  ===========  ==============
+   ==================================  ===============================  ==============
