@@ -405,11 +405,11 @@ The main budgets are collected below.
 
 .. table:: Budgets
 
-   ====================  ==========================================  ==========
-   Budget                Plan                                        Limit
-   ====================  ==========================================  ==========
-   Latency               1,559 cycles                                1,565
-   Cells                 27,288 at NEIGHBORS = 8, first synthesis    96,000
+   ====================  ==============================================  ==========
+   Budget                Plan                                            Limit
+   ====================  ==============================================  ==========
+   Latency               1,559 cycles                                    1,565
+   Cells                 27,288 at NEIGHBORS = 8, first synthesis        96,000
    Flip-flops            6,186 (window 784, guidance about 2,800)
    West and east pins    148 each on a 129.6 um edge
    Port delays           350 ps in and out, from the mean register
@@ -419,7 +419,7 @@ The main budgets are collected below.
    Insertion, skew       350 ps and 80 ps at SS
    IR drop               2% per rail
    SLVT share            28% of cells
-   ====================  ==========================================  ==========
+   ====================  ==============================================  ==========
 
 The cell estimate of the requirements is about 48,000 at NEIGHBORS = 8. The first
 synthesis gives 27,288 cells, 43% below it. NEIGHBORS is the only size
