@@ -43,30 +43,105 @@ with what each one covers.
    cases       Replay of the model's cases cfg_random, packets and edges
    ==========  ==================================================================
 
+1.1 Chain of six instances
+--------------------------
+
+A second testbench (tb/kortrijk_spn_chain_tb.sv) abuts six instances on one
+clock, with the out_* ports of each instance driving the in_* ports of the
+next, and replays a chain case from tests/cases. The expected output of the
+last instance is computed by run_chain of the reference model, and every
+output port of the last instance is compared with it in every cycle. Apart
+from the file, the testbench checks that the first pixel reaches the output of
+instance i after exactly (i + 1) x 1,559 cycles, that the pixels leave the last
+instance in consecutive cycles, and that a packet of hop count h above 5 leaves
+with h - 6 (section 2.4 of the interface).
+
+Each case begins with the six configuring packets of hop count 0 to 5 and two
+packets of hop count 6 and 7, in the order 5, 7, 6, 4, 0, 2, 3, 1 drawn from
+seed 6. Every instance is given the stripe height of the case, the instance at
+position 2 is set to bypass and the instance at position 4 has re-injection
+off. A packet of hop count 65535 with sos and eor set follows the last pixel
+directly. ``make chain`` runs both cases and ``make chain-full`` the 64-row
+case alone. The table gives the figures at the last output from ``make chain``
+on the RTL of commit 77b9b17 with Verilator 5.046.
+
+.. table:: Chain cases
+
+   ===========  ====  ======  =====================  =========  ==========
+   Case         Rows  Pixels  Pixels per 1,000       Latency    Simulation
+                              cycles                 (cycles)   time
+   ===========  ====  ======  =====================  =========  ==========
+   chain_short  8     4,096   1000                   9,354      0.1 s
+   chain_full   64    32,768  1000                   9,354      0.8 s
+   ===========  ====  ======  =====================  =========  ==========
+
+The packets of hop count 6, 7 and 65535 left the chain with 0, 1 and 65529.
+The Verilator build takes about 47 s at two threads, so ``make chain`` takes
+about 50 s. ``make check-bad-inputs`` gives the chain run an expected output
+with one depth bit flipped, which it rejects.
+
 2. Coverage and mutants
 =======================
 
-The sign-off run at commit eca8240 gave 100% of lines (319 of 319) and 100% of
-branches (88 of 88). It caught 29 of 30 mutants over all modules and 19 of 20 in
-control logic. The two survivors were analysed and no port-level test can catch
-either of them, so both stay as survivors.
+The function run of the closure round (lock, design, bench, coverage and
+mutants of the sign-off command at two threads) gave 100% of lines (319 of 319)
+and 100% of branches (88 of 88). It caught 30 of 30 mutants over all modules
+and 20 of 20 in control logic, from the same draw in which the sign-off run at
+commit eca8240 caught 29 of 30 and 19 of 20. The run took 238 s, and its
+eleven bench runs 7.6 s of processor time.
 
-.. table:: Surviving mutants
+2.1 Clock checks
+----------------
 
-   ======  ========================================================  ==================================================
-   Number  Mutant                                                    Reason
-   ======  ========================================================  ==================================================
-   9       The clock of guidance SRAM G1 inverted                    G1 then works half a cycle early. Its address and
-                                                                     write enable come from registers and its write
-                                                                     data from G0, all stable at the falling edge, and
-                                                                     a read of the word being written returns the old
-                                                                     word, so G2 receives the same data. Only timing
-                                                                     differs, which a zero-delay simulation cannot see
-   106     The clock gate enable held high (in_valid or idle count   The pipeline clock then never stops. The pipeline
-           stuck at 1)                                               moves empty slots and the memories advance in
-                                                                     wall time, which gives the same output in every
-                                                                     cycle. Only power differs
-   ======  ========================================================  ==================================================
+The two survivors of commit eca8240, an inverted clock on guidance SRAM G1
+(mutant 9) and the clock gate enable held high (mutant 106), change nothing at
+the ports. Two checks were therefore added that observe the SRAM clocks.
+
+The testbench checks the clock gating of section 6.1 of the specification at
+the clock pins of the four SRAMs, through the rising edges that every instance
+of the SRAM model counts. A beat at edge b must keep the pipeline clock running
+at edges b + 1 to b + L + 1, and the clock must be stopped from edge b + L + 2
+on. After an idle gap, every SRAM clock must rise at the edge after the first
+beat. A reset at edge k keeps the clock running to edge k + L + 2, because the
+idle counter sees it through the reset register one edge later. The check
+names nothing inside the design, so it runs unchanged on the gate-level
+netlists. Each run prints the number of idle gaps and restarts that it
+checked, and fails if the design holds no SRAM model instance or if no idle
+gap stopped the clock. In the function run of the closure round the gaps run
+checked 10 idle gaps and 9 restarts, and every run at least the gap at its
+end.
+
+The SRAM model fails the run, in every instance, when one of its pins changes
+in the time step of a falling edge of its clock. Every pin is tied off or
+driven by a register on the rising edge of the same clock, so such a change
+shows a macro clocked on the opposite phase.
+
+The table gives the check that caught each former survivor in the function run
+of the closure round.
+
+.. table:: Former survivors
+
+   ======  ========================================  ==================  ==========================================
+   Number  Mutant                                    Caught by           First failure
+   ======  ========================================  ==================  ==========================================
+   9       The clock of guidance SRAM G1 inverted    SRAM clock phase    Run arith, at 1 ns, in G1's model
+   106     The clock gate enable held high           Clock gating        Run arith, edge 5156, four SRAM clock
+           (in_valid or idle count stuck at 1)                           edges where the clock must be stopped
+   ======  ========================================  ==================  ==========================================
+
+Both checks were also run on RTL copies with the same two changes, in the
+gaps, workload and reset runs. The copy with the enable held high fails the
+clock gating check alone, and the copy with G1's clock inverted fails both.
+
+The checks have these limits:
+
+- Only the guidance and line buffer clock gates drive an SRAM. The other five
+  gated clocks are checked only through the enable that all seven share.
+- The phase check sees a clock of the opposite phase, but not a clock that is
+  late by less than half a cycle, which a zero-delay simulation cannot show.
+- The four-state and scan shift scripts compile the same model, but they judge
+  only their own PASS line, so an error from the phase check does not fail
+  them.
 
 3. Own checks on bad inputs
 ===========================

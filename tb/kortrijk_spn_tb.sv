@@ -524,6 +524,79 @@ module kortrijk_spn_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Clock gating
+  // --------------------------------------------------------------------------
+
+  // The gated clocks are observed at the SRAM clock pins, through the rising
+  // edges that every instance of the SRAM model counts in its package. No
+  // name inside the design is used, so the check binds the same way in RTL
+  // and netlist runs, and a run without any SRAM model instance fails.
+  //
+  // A beat at edge b keeps the pipeline clock running at edges b + 1 to
+  // b + L + 1, and it must be stopped from b + L + 2 on. A reset at edge k
+  // reaches the idle counter through the reset register one edge later, so
+  // it keeps the clock running to k + L + 2. Before the first reset the clock
+  // is not judged.
+  int      gating_from        = -1;
+  int      gating_until       = -1;
+  int      gating_edge        = -1;
+  realtime gating_time        = 0.0;
+  bit      gating_running     = 1'b0;
+  bit      gating_was_running = 1'b1;
+  int      gating_rises       = 0;
+  int      gating_edges       = 0;
+  int      gating_stops       = 0;
+  int      gating_restarts    = 0;
+
+  // Called at every rising edge, with the pins as the design samples them
+  function automatic void gating_sample();
+    gating_edge    = (gating_from >= 0 && cycle >= gating_from) ? cycle : -1;
+    gating_time    = $realtime;
+    gating_running = cycle <= gating_until;
+    if (!rst_n && gating_from < 0)
+      gating_from = cycle + 1;
+    if (!rst_n && gating_until < cycle + LATENCY + 2)
+      gating_until = cycle + LATENCY + 2;
+    if (in_valid && gating_until < cycle + LATENCY + 1)
+      gating_until = cycle + LATENCY + 1;
+  endfunction
+
+  // Half a cycle later every SRAM clock edge of that rising edge has happened
+  always @(negedge clk) begin
+    int      instances;
+    int      rises;
+    int      latest;
+    realtime latest_time;
+    string   where;
+
+    instances    = fakeram7_256x256_clocks::instances;
+    rises        = fakeram7_256x256_clocks::rises - gating_rises;
+    latest       = fakeram7_256x256_clocks::rises_at_time;
+    latest_time  = fakeram7_256x256_clocks::rise_time;
+    gating_rises = fakeram7_256x256_clocks::rises;
+    if (gating_edge >= 0) begin
+      gating_edges++;
+      where = "";
+      if (!gating_was_running)
+        where = " after an idle gap";
+      if (gating_running && (rises != instances || latest != instances || latest_time != gating_time))
+        bench_error({$sformatf("clock gating: %0d SRAM clock edges in the cycle, the last %0d at %0.3f ns, ",
+                               rises, latest, latest_time),
+                     $sformatf("where all %0d SRAM clocks must rise at edge %0d (%0.3f ns)%s",
+                               instances, gating_edge, gating_time, where)});
+      if (!gating_running && rises != 0)
+        bench_error($sformatf("clock gating: %0d SRAM clock edges at edge %0d, where the clock must be stopped",
+                              rises, gating_edge));
+      if (!gating_running && gating_was_running)
+        gating_stops++;
+      if (gating_running && !gating_was_running)
+        gating_restarts++;
+      gating_was_running = gating_running;
+    end
+    gating_edge = -1;
+  end
+
+  // --------------------------------------------------------------------------
   // Monitor
   // --------------------------------------------------------------------------
 
@@ -532,6 +605,7 @@ module kortrijk_spn_tb;
   always @(posedge clk) begin
     check_outputs();
     model_inputs();
+    gating_sample();
     if (cycle >= cycle_limit) begin
       $display("WATCHDOG cycle %0d reached the limit of the run", cycle);
       $display("BENCH FAIL");
@@ -1253,6 +1327,13 @@ module kortrijk_spn_tb;
       bench_error("gather coverage incomplete");
     if (beats_checked == 0)
       bench_error("no beat was checked");
+
+    $display("clock gating: %0d SRAM clocks, %0d edges, %0d idle gaps and %0d restarts checked",
+             fakeram7_256x256_clocks::instances, gating_edges, gating_stops, gating_restarts);
+    if (fakeram7_256x256_clocks::instances == 0)
+      bench_error("clock gating: no SRAM model instance, so no gated clock was seen");
+    if (gating_stops == 0)
+      bench_error("clock gating: no idle gap was long enough to stop the clock");
 
     $display("run %s seed %0d: %0d cycles, %0d beats checked, %0d mismatches", test_name, seed,
              cycle, beats_checked, mismatches);
