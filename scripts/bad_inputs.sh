@@ -43,7 +43,8 @@ cannot() {
 }
 
 for file in "$flow/6_final.odb" "$views/kortrijk_spn.lef" "$views/kortrijk_spn.v" \
-            "$views/kortrijk_spn_ff.lib" "$views/checks/views_ff.flat" "$views/checks/abutted_ff.flat"; do
+            "$views/kortrijk_spn_ff_early.lib" "$views/kortrijk_spn_ff_late.lib" \
+            "$views/checks/views_ff.flat" "$views/checks/abutted_ff.flat"; do
   [ -s "$file" ] || { echo "bad_inputs: missing $file, run make signoff first"; exit 1; }
 done
 
@@ -58,6 +59,29 @@ if cmp -s rtl/spn_output.sv "$work/rtl/spn_output.sv"; then
   cannot fourstate
 else
   expect_failure fourstate scripts/fourstate.sh --rtl "$work/rtl"
+fi
+
+# ============================================================================
+# Four-state run: SRAM G1 clocked on the falling edge
+# ============================================================================
+
+# The SRAM model reports an input that changes at a falling clock edge, and
+# the run must fail on that report even though its own checks pass
+mkdir -p "$work/rtl_sram_clock"
+cp rtl/*.sv "$work/rtl_sram_clock/"
+python3 - "$work/rtl_sram_clock/spn_guidance_delay.sv" <<'EOF'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+text, count = re.subn(r"(u_sram_g1 \(\s*\.clk\s*\()clk\)", r"\1~clk)", text)
+if count != 1:
+    sys.exit("no clock pin of u_sram_g1")
+open(path, "w").write(text)
+EOF
+if [ $? -eq 0 ]; then
+  expect_failure fourstate_sram_clock scripts/fourstate.sh --rtl "$work/rtl_sram_clock"
+else
+  cannot fourstate_sram_clock
 fi
 
 # ============================================================================
@@ -165,15 +189,16 @@ open(target, "w").write(text)
 EOF
 }
 
-if shift_constraints "$views/kortrijk_spn_ff.lib" "$work/setup_30ps.lib" setup_rising 30; then
-  expect_failure views_check env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY="$(realpath "$work/setup_30ps.lib")" \
+# Setup comes from the late view and hold from the early view
+if shift_constraints "$views/kortrijk_spn_ff_late.lib" "$work/setup_30ps.lib" setup_rising 30; then
+  expect_failure views_check env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY_LATE="$(realpath "$work/setup_30ps.lib")" \
     "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/views_check.tcl
 else
   cannot views_check
 fi
 
-if shift_constraints "$views/kortrijk_spn_ff.lib" "$work/hold_300ps.lib" hold_rising 300; then
-  expect_failure abutted_timing env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY="$(realpath "$work/hold_300ps.lib")" \
+if shift_constraints "$views/kortrijk_spn_ff_early.lib" "$work/hold_300ps.lib" hold_rising 300; then
+  expect_failure abutted_timing env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY_EARLY="$(realpath "$work/hold_300ps.lib")" \
     "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/abutted_timing.tcl
 else
   cannot abutted_timing

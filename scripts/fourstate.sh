@@ -74,4 +74,5 @@ cat "$work/simulation.log"
 
 [ $status -ne 124 ] || fail "simulation timed out"
 [ $status -eq 0 ] || fail "simulation exit status $status"
+! grep -q "^ERROR" "$work/simulation.log" || fail "the simulation reported errors"
 grep -qx "fourstate: PASS" "$work/simulation.log" || fail "no PASS line from the bench"

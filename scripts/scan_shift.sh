@@ -171,4 +171,5 @@ cat "$work/simulation.log"
 
 [ $status -ne 124 ] || fail "simulation timed out"
 [ $status -eq 0 ] || fail "simulation exit status $status"
+! grep -q "^ERROR" "$work/simulation.log" || fail "the simulation reported errors"
 grep -qx "scan_shift: PASS, 8 chains" "$work/simulation.log" || fail "no PASS line from the bench"
