@@ -29,13 +29,20 @@ VIEWS_SDC := $(FLOW_DIR)/constraints/views.sdc $(FLOW_DIR)/constraints/kortrijk_
 # The stage that the views come from is built first. The views are written
 # again when the content of the database, the scripts or the constraints
 # changes, or when the database is another stage's, whatever the file dates
-# say. Each corner's Liberty is written in a session of its own.
+# say. Each corner has a late and an early Liberty view, each written in a
+# session of its own, the late one first because the early one takes its
+# input pins from it. A single view of a corner left by an earlier run is
+# removed.
 views_run = mkdir -p $(VIEWS_LOGS) && \
   $(VIEWS_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/views_layout.tcl \
     > $(VIEWS_LOGS)/layout.log 2>&1 && \
   for corner in $(VIEWS_CORNERS); do \
-    $(VIEWS_ENV) VIEWS_CORNER=$$corner openroad -no_init -exit $(FLOW_SCRIPTS)/views_liberty.tcl \
-      > $(VIEWS_LOGS)/liberty_$$corner.log 2>&1 || exit 1; \
+    rm -f $(VIEWS_NAME)_$$corner.lib $(VIEWS_LOGS)/liberty_$$corner.log; \
+    for analysis in late early; do \
+      $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_ANALYSIS=$$analysis \
+        openroad -no_init -exit $(FLOW_SCRIPTS)/views_liberty.tcl \
+        > $(VIEWS_LOGS)/liberty_$${corner}_$$analysis.log 2>&1 || exit 1; \
+    done; \
   done $(if $(filter 6_final,$(VIEWS_STAGE)),&& cp $(FLOW_OUT)/6_final.gds $(VIEWS_NAME).gds)
 
 views: $(if $(filter 6_final,$(VIEWS_STAGE)),gds,place)
@@ -83,7 +90,7 @@ check-abutment: views
 	for corner in ss ff; do \
 	  for side in flat model; do \
 	    $(call check_run,abutted_timing,$${corner},$${side}) || status=1; \
-	    tail -n 8 $(VIEWS_LOGS)/abutted_timing_$${corner}_$$side.log; \
+	    tail -n 10 $(VIEWS_LOGS)/abutted_timing_$${corner}_$$side.log; \
 	  done; \
 	done; \
 	exit $$status

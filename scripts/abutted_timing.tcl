@@ -6,12 +6,14 @@
 # The top clock is ideal up to the clk pin of each instance, with no wire and
 # no offset between the two, and each instance keeps its own propagated tree.
 # Flat, the tree is in the netlist and the SPEF of each instance. With views,
-# it is in the arcs of the Liberty view, and the top clock is propagated with
+# it is in the arcs of the Liberty views, and the top clock is propagated with
 # no wire to the clk pins, because OpenSTA takes an ideal clock at a macro as
 # the clock at its registers.
 #
 # The outer ports take the 350 ps budgets from the mean register clock
-# arrival, which the flat run measures and the view run reads back.
+# arrival, which the flat run measures and the view run reads back. The view
+# run also fails when the worst setup or hold slack of the boundary paths is
+# more than 10 ps away from the flat run's.
 
 source [file join [file dirname [info script]] .. flow scripts settings.tcl]
 
@@ -19,9 +21,14 @@ set views_dir [file normalize $::env(VIEWS_DIR)]
 set stage     $::env(VIEWS_STAGE)
 set corner    $::env(CHECK_CORNER)
 set side      $::env(CHECK_SIDE)
+set tolerance 10.0
 
-set liberty [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) \
-                                                      : "$views_dir/${design_name}_$corner.lib"}]
+# The early view serves the early analysis and the late view the late one
+foreach analysis {early late} {
+  set variable CHECK_LIBERTY_[string toupper $analysis]
+  dict set liberty $analysis [expr {[info exists ::env($variable)] ? $::env($variable)
+                                    : "$views_dir/${design_name}_${corner}_$analysis.lib"}]
+}
 set result_file $views_dir/checks/abutted_$corner.flat
 file mkdir $views_dir/checks
 
@@ -37,7 +44,8 @@ foreach file [liberty_files [string toupper $corner]] {
 if {$side eq "flat"} {
   read_verilog $views_dir/$design_name.v
 } else {
-  read_liberty $liberty
+  read_liberty -min [dict get $liberty early]
+  read_liberty -max [dict get $liberty late]
 }
 read_verilog [file join [file dirname [info script]] kortrijk_pair.v]
 link_design kortrijk_pair
@@ -162,14 +170,23 @@ if {$side eq "flat"} {
 } else {
   lassign [dict get $flat_figures boundary max] flat_setup
   lassign [dict get $flat_figures boundary min] flat_hold
+  set setup_difference [expr {[lindex [dict get $figures boundary max] 0] - $flat_setup}]
+  set hold_difference  [expr {[lindex [dict get $figures boundary min] 0] - $flat_hold}]
   puts [format "%-10s %10.1f %10.1f  views against flat" "difference" \
-    [expr {[lindex [dict get $figures boundary max] 0] - $flat_setup}] \
-    [expr {[lindex [dict get $figures boundary min] 0] - $flat_hold}]]
+    $setup_difference $hold_difference]
 }
 
 puts ""
+set status 0
 if {$negative} {
   puts "abutted_timing: negative slack at $corner"
+  set status 1
+}
+if {$side eq "model" && (abs($setup_difference) > $tolerance || abs($hold_difference) > $tolerance)} {
+  puts "abutted_timing: the boundary with views differs from flat by more than $tolerance ps at $corner"
+  set status 1
+}
+if {$status} {
   exit 1
 }
-puts "abutted_timing: no negative slack at $corner"
+puts "abutted_timing: no negative slack at $corner[expr {$side eq "model" ? ", boundary within $tolerance ps of flat" : ""}]"

@@ -1,23 +1,21 @@
 # ============================================================================
 # views_check.tcl
-# Liberty view of kortrijk_spn against the timed macro
+# Liberty views of kortrijk_spn against the timed macro
 # ============================================================================
 
 # The macro is timed twice at one corner, each time in a session of its own:
-# flat, as its netlist with its SPEF, and as a shell around its Liberty view.
-# Both read views.sdc and then give every stream port a zero delay from the
-# clk pin and the clock no uncertainty. The slack at a port then equals the
-# figure in the view: setup is the period less the setup slack at an input,
-# hold is the negated hold slack, and the late and early clock-to-output are
-# the period less the setup slack and the hold slack at an output. A
-# difference between the two sessions is an error of the view.
+# flat, as its netlist with its SPEF, and as a shell around its early and
+# late Liberty views. Both read views.sdc, derates included, and then give
+# every stream port a zero delay from the clk pin and the clock no
+# uncertainty. The slack at a port then equals the figure in the views: setup
+# is the period less the setup slack at an input, hold is the negated hold
+# slack, and the late and early clock-to-output are the period less the setup
+# slack and the hold slack at an output. A difference between the two
+# sessions is an error of the views.
 #
-# write_timing_model sets the derates aside while it characterizes, so the
-# figures are judged without derates. The gap with the flow's derates is
-# printed as well, because the chip's derates reach only the view's delay
-# arcs and not the paths behind its setup and hold arcs. Note that the view
-# has one clock-to-output arc, made from the late arrival, so its early
-# figure is the late one.
+# The figures are judged with the flow's derates, as the chip times the
+# views. The derates reach the delay arcs of the views, while the setup and
+# hold arcs already hold the on-chip variation of the paths behind them.
 
 source [file join [file dirname [info script]] .. flow scripts settings.tcl]
 
@@ -27,8 +25,12 @@ set corner    $::env(CHECK_CORNER)
 set side      $::env(CHECK_SIDE)
 set tolerance 10.0
 
-set liberty [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) \
-                                                      : "$views_dir/${design_name}_$corner.lib"}]
+# The early view serves the early analysis and the late view the late one
+foreach analysis {early late} {
+  set variable CHECK_LIBERTY_[string toupper $analysis]
+  dict set liberty $analysis [expr {[info exists ::env($variable)] ? $::env($variable)
+                                    : "$views_dir/${design_name}_${corner}_$analysis.lib"}]
+}
 set figure_file $views_dir/checks/views_$corner.flat
 file mkdir $views_dir/checks
 
@@ -46,7 +48,8 @@ if {$side eq "flat"} {
   link_design $design_name
   read_spef $views_dir/${design_name}_$corner.spef
 } else {
-  read_liberty $liberty
+  read_liberty -min [dict get $liberty early]
+  read_liberty -max [dict get $liberty late]
   read_verilog [file join [file dirname [info script]] kortrijk_shell.v]
   link_design kortrijk_shell
 }
@@ -89,13 +92,11 @@ proc port_figures {} {
   return $figures
 }
 
-set derated [port_figures]
-unset_timing_derate
-set nominal [port_figures]
+set figures [port_figures]
 
 if {$side eq "flat"} {
   set channel [open $figure_file w]
-  puts $channel [list $nominal $derated]
+  puts $channel $figures
   close $channel
   puts "views_check: flat figures of $corner in $figure_file"
   exit 0
@@ -106,7 +107,7 @@ if {$side eq "flat"} {
 # ============================================================================
 
 set channel [open $figure_file]
-lassign [read $channel] flat_nominal flat_derated
+set flat_figures [read $channel]
 close $channel
 
 # Worst figure of each kind on both sides, and the largest difference
@@ -142,11 +143,11 @@ proc compare {flat view} {
 
 set names {setup "Setup" hold "Hold" late "Clock to output, late" early "Clock to output, early"}
 
-puts "View $liberty"
-puts "Figures in ps, worst over the ports, and the largest difference of the view\n"
+puts "Views [dict get $liberty early] (early)\n      [dict get $liberty late] (late)"
+puts "Figures in ps with the flow's derates, worst over the ports, and the largest difference\n"
 puts [format "%-24s %6s %10s %10s %10s  %s" Figure Ports Macro View Difference Port]
 set misses 0
-dict for {kind values} [compare $flat_nominal $nominal] {
+dict for {kind values} [compare $flat_figures $figures] {
   lassign $values count port largest flat_worst view_worst
   puts [format "%-24s %6d %10.1f %10.1f %10.1f  %s" [dict get $names $kind] $count \
     $flat_worst $view_worst $largest $port]
@@ -155,15 +156,9 @@ dict for {kind values} [compare $flat_nominal $nominal] {
   }
 }
 
-puts "\nWith the flow's derates on both sides (not judged)\n"
-dict for {kind values} [compare $flat_derated $derated] {
-  lassign $values count port largest
-  puts [format "%-24s %6d %10s %10s %10.1f  %s" [dict get $names $kind] $count "" "" $largest $port]
-}
-
 puts ""
 if {$misses} {
-  puts "views_check: $corner view differs from the macro by more than $tolerance ps"
+  puts "views_check: a figure of the $corner views differs from the macro by more than $tolerance ps"
   exit 1
 }
-puts "views_check: $corner view within $tolerance ps of the macro"
+puts "views_check: $corner views within $tolerance ps of the macro"
