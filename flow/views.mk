@@ -43,11 +43,12 @@ views_run = mkdir -p $(VIEWS_LOGS) && \
         openroad -no_init -exit $(FLOW_SCRIPTS)/views_liberty.tcl \
         > $(VIEWS_LOGS)/liberty_$${corner}_$$analysis.log 2>&1 || exit 1; \
     done; \
-  done $(if $(filter 6_final,$(VIEWS_STAGE)),&& cp $(FLOW_OUT)/6_final.gds $(VIEWS_NAME).gds)
+  done $(if $(filter 6_final,$(VIEWS_STAGE)),&& cp $(FLOW_OUT)/6_final.gds $(VIEWS_NAME).gds \
+    && cp $(FLOW_OUT)/4_scan_chains.txt $(VIEWS_NAME)_scan_chains.txt)
 
 views: $(if $(filter 6_final,$(VIEWS_STAGE)),gds,place)
 	$(call flow_stage,views,$(VIEWS_NAME).lef, \
-	  $(VIEWS_DB) $(if $(filter 6_final,$(VIEWS_STAGE)),$(FLOW_OUT)/6_final.gds) \
+	  $(VIEWS_DB) $(if $(filter 6_final,$(VIEWS_STAGE)),$(FLOW_OUT)/6_final.gds $(FLOW_OUT)/4_scan_chains.txt) \
 	  $(FLOW_SCRIPTS)/views_layout.tcl $(FLOW_SCRIPTS)/views_liberty.tcl \
 	  $(FLOW_SCRIPTS)/settings.tcl $(VIEWS_SDC), \
 	  $(views_run))
