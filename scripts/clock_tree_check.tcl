@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. flow scripts settings.tcl]
 source [file join [file dirname [info script]] .. flow scripts reports.tcl]
+source [file join [file dirname [info script]] .. flow scripts clock_tree.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_build/6_final.odb"}]
 
@@ -90,6 +91,42 @@ puts "Parasitics on every loaded driver ($listed unloaded outputs without a wire
 
 puts "Clock tree of [file tail $database] at SS, $source parasitics\n"
 lassign [clock_summary] insertion skew
+puts ""
+
+# Branches: the clock gates and the root of the free-running registers
+set sram_master fakeram7_256x256
+set heads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match clkbuf_0_clk_regs* [$inst getName]]} {
+    lappend heads $inst
+  }
+}
+if {![llength $heads]} {
+  puts "FAIL  no clock gate or register root found"
+  exit 1
+}
+# The arrivals come from the annotated parasitics, so the flow's own
+# branch_summary, which estimates them again, is not used here
+set arrivals {}
+dict for {pin arrival} [clock_arrivals] {
+  dict set arrivals [sta::sta_to_db_pin $pin] $arrival
+}
+puts [format "%-28s %6s %9s %9s" Branch Sinks Earliest Latest]
+foreach head $heads {
+  set times {}
+  foreach iterm [sinks_below [output_net $head]] {
+    if {[dict exists $arrivals $iterm]} {
+      lappend times [dict get $arrivals $iterm]
+    }
+  }
+  if {![llength $times]} {
+    puts "FAIL  no clock arrival below [$head getName]"
+    exit 1
+  }
+  puts [format "%-28s %6d %9.1f %9.1f" [$head getName] [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
 puts ""
 puts [format "Insertion delay  %6.1f ps, limit %6.1f ps" $insertion $insertion_limit]
 puts [format "Skew             %6.1f ps, limit %6.1f ps" $skew $skew_limit]
