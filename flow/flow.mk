@@ -147,7 +147,7 @@ eco: route
 	  $(call flow_openroad,extract))
 	$(call flow_stage,eco,$(FLOW_OUT)/6_final.odb, \
 	  $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef $(FLOW_SCRIPTS)/eco.tcl \
-	  $(FLOW_LATE), \
+	  $(FLOW_SCRIPTS)/hold_fix.tcl $(FLOW_LATE), \
 	  $(call flow_openroad,eco))
 
 flow_gds = env $(FLOW_ENV) klayout -zz -r $(FLOW_SCRIPTS)/gds_stream.py

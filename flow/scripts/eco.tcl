@@ -167,6 +167,8 @@ if {[timing_violations] == 0 && $slew_violations == 0} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_build/6_final.spef
   read_parasitics $flow_build/6_final.spef
+
+  source [file join [file dirname [info script]] hold_fix.tcl]
 }
 
 # ============================================================================
