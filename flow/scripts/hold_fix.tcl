@@ -3,10 +3,13 @@
 # Last hold repair on the routed ECO database
 # ============================================================================
 
-# The ECO round routes every signal net again, which moves a few hold paths
-# by up to 15 ps after their repair. The endpoints under the margin get their
-# hold delay here, and only the nets whose pins change are routed again, so
-# every other wire and its parasitics stay as they are.
+# The ECO round routes every signal net again, clock nets included, which
+# moves a few hold paths by up to 16 ps after their repair. The endpoints
+# under the margin get their hold delay here, and the data nets are routed
+# again while the clock nets keep their wires, so the clock arrivals stay as
+# the repair saw them. Routing only the nets whose pins changed stopped on
+# DRT-1231 (a gather flop's SE pin without an access point) after three
+# iterations of 17 minutes each, with 65 violations left.
 
 set hold_fix_margin 11
 
@@ -26,21 +29,9 @@ proc hold_endpoints {margin} {
   return $count
 }
 
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-        format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-    }
-  }
-  return $pins
-}
-
 set endpoints [hold_endpoints $hold_fix_margin]
 puts "Hold fix: $endpoints endpoints under $hold_fix_margin ps at SS or FF"
 if {$endpoints > 0} {
-  set pins_before [net_pins]
   set masters_before {}
   foreach inst [$block getInsts] {
     dict set masters_before $inst [[$inst getMaster] getName]
@@ -68,19 +59,14 @@ if {$endpoints > 0} {
   }
   global_route -end_incremental
 
-  # Nets whose pins changed lose their wires and are routed again
-  set pins_after [net_pins]
-  set changed 0
-  dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr changed
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  puts "Hold fix: $changed nets to route again"
+  puts "Hold fix: $rerouted data nets to route again"
 
   filler_placement $fill_cells
   connect_supplies
