@@ -339,15 +339,16 @@ against the netlist and against the SS Liberty view.
 6.3 Liberty views at the boundary
 ---------------------------------
 
-The Liberty models are optimistic for hold on the stream boundary. They carry
-no on-chip variation on their setup and hold arcs, and their one
-clock-to-output arc per output is made with the late pin capacitances, so in
-run R2 the boundary hold read 31.6 ps better with the models than flat at SS
-and 19.2 ps better at FF. The chip must keep that margin on the boundary, or
-time it flat with the netlists and SPEF. The models also take an ideal input
-slew, worth about 8 ps of setup at in_valid. The port budgets count from the
-mean register clock arrival, which a Liberty model cannot express, so the chip
-adds the insertion delay itself as the integration SDC does.
+Each corner has two Liberty views, an early one for ``read_liberty -min`` and
+a late one for ``read_liberty -max``. Their delay arcs carry no on-chip
+variation, so the chip's own 5% early and late derates act on them as on its
+cells. Their setup and hold arcs are measured on the block with its own
+derates (5%, 10% on the SRAMs) and carry that variation already. A chip that
+uses other derates needs the views written again with them. The views take an
+ideal input slew, which reads the pair's scan_en setup at SS about 19 ps
+better than flat. The port budgets count from the mean register clock
+arrival, which a Liberty view cannot express, so the chip adds the insertion
+delay itself as the integration SDC does.
 
 7. Scan
 =======
@@ -355,9 +356,9 @@ adds the insertion delay itself as the integration SDC does.
 Each instance has eight scan chains from scan_in[i] to scan_out[i] on its north
 edge, shifted with scan_en high at up to 200 MHz. ASAP7 scan flip-flops have
 only an inverted output, so every stage inverts, and a chain of an even
-length passes its input unchanged. The chains of run R2 are listed below.
+length passes its input unchanged. The chains are listed below.
 
-.. table:: Scan chains of one instance, R2
+.. table:: Scan chains of one instance
 
    ======  =========================  ==========  ================
    Chain   Ports                      Flip-flops  scan_out against
@@ -369,8 +370,9 @@ length passes its input unchanged. The chains of run R2 are listed below.
    ======  =========================  ==========  ================
 
 The chains hold all 6,186 flip-flops. Their order is set by the layout flow,
-which writes it with the inversion at every stage into its build folder
-(scan_chains.txt in run R2). Each chain end is gated with scan_en,
+which stitches them again in clock leaf order after the tree, and the views
+folder holds the order with the inversion at every stage
+(kortrijk_spn_scan_chains.txt). Each chain end is gated with scan_en,
 so scan_out is low while scan_en is low. The six instances are not joined by
 scan, so the chip connects 48 chains, or concatenates them on the north edges.
 A reset is required after shift, because shift rewrites every flip-flop.
@@ -395,10 +397,14 @@ the folder and its use are given below, a row each.
    kortrijk_spn.gds                  all     Layout for the chip's GDS merge and DRC
    kortrijk_spn.lef                  all     Abstract for placement and routing, with the
                                              pins, the obstructions and the M9 supply pins
-   kortrijk_spn_ss.lib               SS      Setup (max) at the chip, and the clock tree
-                                             arcs for insertion at SS
-   kortrijk_spn_tt.lib               TT      Typical timing
-   kortrijk_spn_ff.lib               FF      Hold (min) at the chip
+   kortrijk_spn_ss_late.lib          SS      Late analysis (read_liberty -max): setup at
+                                             the chip, and the clock tree arcs
+   kortrijk_spn_ss_early.lib         SS      Early analysis (read_liberty -min): hold and
+                                             early clock-to-output at the chip
+   kortrijk_spn_tt_late.lib          TT      Late analysis at TT
+   kortrijk_spn_tt_early.lib         TT      Early analysis at TT
+   kortrijk_spn_ff_late.lib          FF      Late analysis at FF
+   kortrijk_spn_ff_early.lib         FF      Early analysis at FF: hold at the chip
    kortrijk_spn.v                    all     Netlist for flat timing with the SPEF and for
                                              gate-level simulation
    kortrijk_spn_pg.v                 all     Netlist with VDD and VSS, for the chip's LVS
@@ -413,14 +419,15 @@ the folder and its use are given below, a row each.
    kortrijk_spn_ff.sdc               FF      Constraints with which the FF view was written
    kortrijk_spn_integration.sdc      all     Constraints of one instance by mode and corner
                                              (section 6.2)
+   kortrijk_spn_scan_chains.txt      all     Scan chains with the order and inversion of
+                                             every flip-flop
    MANIFEST.txt                      all     Sizes, SHA-256, commit, database and run name
    logs/, checks/                    all     Logs of the views run and results of the
                                              project's own checks on the views
    ================================  ======  ================================================
 
-A Liberty file written for one side of a corner, early or late, takes a row of
-its own in this table. ASAP7 has one set of extraction rules, so the three
-SPEF files are one extraction and are identical.
+ASAP7 has one set of extraction rules, so the three SPEF files are one
+extraction and are identical.
 
 The SDC file of each corner is a record of how its Liberty view was written.
 Its port delays count from the clk pin and it holds no mode, so the netlist

@@ -2,9 +2,10 @@
 Kortrijk-SPN verification
 ===========================================
 
-The block is verified at its ports by one self-checking testbench, written
+The block is verified at its ports by a self-checking testbench, written
 from the document *Kortrijk-SPN interface* by an engineer who did not write
-the RTL. The testbench holds its own reference model and checks every output
+the RTL, and a chain of six instances is simulated by a second testbench
+(section 1.1). The testbench holds its own reference model and checks every output
 port in every cycle, including the rule that every stream output is low while
 out_valid is low. A bit-exact Python model of the team (model/) generates
 three cases whose expected outputs the testbench replays. The sign-off command
@@ -163,8 +164,11 @@ The following are known limits of the verification:
 - scan_out is checked only for unknown values by the testbench, because the
   RTL ties it low and the layout connects it to the chains. The four-state
   script checks that it is known after reset on the RTL and on a netlist.
-- The cases cover one instance. A chain is modelled (model/), but two
-  instances are not simulated together.
+- The chain testbench runs one stripe per case at one stripe height, with no
+  reset or gap inside the chain, and four of its six instances share one
+  configuration, so a packet delivered to the wrong one of those four would
+  not show. It is run by CI, and not by the sign-off command, whose bench
+  takes one top.
 - NEIGHBORS = 6 and 7 are covered only by unit tests outside the repository's
   testbench, because the testbench may not override parameters.
 - The depth of a stripe that breaks the stream rules is not specified and not
