@@ -6,9 +6,10 @@ Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
 port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. Run R2 is the ECO round of commit 2ee9bab
-and its sign-off run, recorded in *R2: ECO round and sign-off*, and its
-figures stand until a later run replaces them.
+below names the run that gave it. Release 1.0 is run R3 at commit 6bd370e,
+recorded in *Release 1.0* and *R3: hold repair by cause and a shallower clock
+tree*. Figures marked R2 come from the earlier run of commit 2ee9bab and were
+not measured again.
 
 1. Placement
 ============
@@ -82,26 +83,28 @@ reaches every register and SRAM clock pin of the instance.
 
 The chip's clock tree ends at the six clk pins and must balance against the
 insertion delay inside the block. The table gives the block's clock arrival
-at its registers in run R2. The Liberty views give the same tree as the
+at its registers in release 1.0. The Liberty views give the same tree as the
 min_clock_tree_path and max_clock_tree_path arcs of clk, which a clock tree
 tool can take as the pin's insertion delay.
 
-.. table:: Clock arrival inside one instance, R2
+.. table:: Clock arrival inside one instance, release 1.0
 
    ======  ==================  ==================  =========================
-   Corner  Mean at registers,  Mean at registers,  clk arcs of the Liberty
+   Corner  Mean at registers,  Mean at registers,  clk arcs of the late
            views' SPEF         sign-off run        view, rise, min to max
    ======  ==================  ==================  =========================
-   SS      309.8 ps            316.8 ps            285.2 to 337.6 ps
-   TT      233.5 ps            238.3 ps            214.7 to 254.6 ps
-   FF      190.2 ps            193.7 ps            173.3 to 208.4 ps
+   SS      261.1 ps            267.6 ps              204.5 to 283.9 ps
+   TT      203.5 ps            208.2 ps              164.3 to 224.1 ps
+   FF      172.1 ps            175.4 ps              143.3 to 191.4 ps
    ======  ==================  ==================  =========================
 
 The first column is measured with the netlist and SPEF of the views and is
 the insertion delay that the integration SDC uses (section 6). The sign-off
 run extracts its own parasitics. Over every sink, SRAM clock pins included,
-the insertion at SS is 339.1 ps against the limit of 350 ps, and the skew is
-41.3 ps against 80 ps (R2).
+the insertion at SS is 286.2 ps against the limit of 350 ps, and the skew is
+71.1 ps against 80 ps. The skew is mostly the 148 stream input registers,
+which are clocked about 53 ps ahead of the mean of the port registers on
+purpose, so that the neighbour's output can change right after the clock.
 
 The block was timed with clk driven by a BUFx2_ASAP7_75t_L, which gives an
 edge of 13.2 ps at SS into the pin's 1.3 fF (R2). A slower edge at the pin adds
@@ -118,20 +121,22 @@ instances allow, taken from their slack with no offset. The offset is the
 arrival at the east instance's clk pin less the arrival at the west
 instance's.
 
-.. table:: Allowed clock offset between neighbours, R2
+.. table:: Allowed clock offset between neighbours, release 1.0
 
    ==========================  ===========  ====================================
    Offset                      Limit        Set by
    ==========================  ===========  ====================================
-   East instance later         +64.6 ps     Boundary hold at FF (front_eor of
-                                            the east instance)
-   East instance earlier       -513.2 ps    Boundary setup at SS (gate_enable
+   East instance later         +59.4 ps     Boundary hold at FF (front_depth[14]
+                                            of the east instance)
+   East instance earlier       -528.5 ps    Boundary setup at SS (gate_enable
                                             of the east instance)
    ==========================  ===========  ====================================
 
 The pair was timed flat, with the netlist and SPEF of each instance, at SS and
-FF. Timing it with the east clock shifted by +64 ps at FF and by -513 ps at SS
-left +0.6 ps of hold and +0.2 ps of setup. The limits already hold the block's
+FF. On the R2 pair, timing it with the east clock shifted by the limits of
+that run left +0.6 ps of hold and +0.2 ps of setup, which shows that the
+slack moves one for one with the offset. That trial was not repeated on the
+release views. The limits already hold the block's
 clock uncertainty (30 ps setup, 10 ps hold) and its 5% on-chip variation, but
 not the chip's own uncertainty or the variation on its clock wires, which the
 chip must subtract from them. The TT corner was not timed for the pair. A
@@ -197,29 +202,29 @@ cycles, so a beat leaves the chain 9,354 cycles after it enters.
 5.1 Power on the workload
 -------------------------
 
-The figures come from the power check of the R2 sign-off run, on the final
+The figures come from the power check of the release sign-off run, on the final
 netlist with its parasitics, at TT (0.70 V, 25 C) in the func mode at 1.0 GHz.
 The activity is the testbench's workload run, one random stripe of 512 x 64
 pixels over 34.3 us, during which the pipeline clock runs throughout. The
 breakdown by group is that of the power report.
 
-.. table:: Power on the workload, R2
+.. table:: Power on the workload, release 1.0
 
    =====================  ============  ==============  =========
    Group                  One instance  Six instances   Share
    =====================  ============  ==============  =========
-   Clock network          11.09 mW      66.6 mW         18.6%
-   Registers              11.79 mW      70.8 mW         19.7%
-   SRAM                   27.92 mW      167.5 mW        46.8%
-   Logic                  8.92 mW       53.5 mW         14.9%
-   Total                  59.73 mW      358.4 mW        100%
+   Clock network          11.21 mW      67.2 mW         19.4%
+   Registers              11.85 mW      71.1 mW         20.5%
+   SRAM                   27.92 mW      167.5 mW        48.4%
+   Logic                  6.70 mW       40.2 mW         11.6%
+   Total                  57.69 mW      346.1 mW        100%
    =====================  ============  ==============  =========
 
-Leakage is 0.59 mW of each instance's total. The SRAM row is an estimate. The
+Leakage is 0.61 mW of each instance's total. The SRAM row is an estimate. The
 SRAM's Liberty gives 11.92 mW for the four SRAMs, and the sign-off
 configuration adds the specification's 4 mW for each SRAM, 16.0 mW in all. The
 activity comes from a simulation without cell delays, so glitch power is left
-out. The supply current at 0.70 V is 85.3 mA per instance and 512 mA for six.
+out. The supply current at 0.70 V is 82.4 mA per instance and 494 mA for six.
 
 The Liberty views carry no power data, so a power tool that reads them alone
 sees none for the macro. The chip takes the figures above, or runs its own
@@ -240,12 +245,12 @@ below.
    Share                                            Percent   mV
    ===============================================  ========  =======
    Total, specification                             2.00%     14.0
-   Block, M9 pins to cells, R2 (VDD and VSS)        1.14%     7.98
-   Chip, bumps to the M9 pins of every instance     0.86%     6.0
+   Block, M9 pins to cells, VDD (VSS 1.22%)         1.29%     9.04
+   Chip, bumps to the M9 pins of every instance     0.71%     5.0
    ===============================================  ========  =======
 
 The chip's grid must therefore hold its drop to the M9 pins of each instance
-to 6.0 mV per rail while all six draw their workload current. The analysis is
+to 5.0 mV per rail while all six draw their workload current. The analysis is
 static only.
 
 6. Timing at the boundary
@@ -314,9 +319,10 @@ at 1 in shift. The file constrains the ports of kortrijk_spn, so it is not
 read as it is at the chip's top level.
 
 One instance timed in OpenSTA with the file, the netlist and the SPEF of the
-views gave the slack below (R2 views), so the block meets every budget of the
-file. The worst hold path is that of the sign-off run (+4.7 ps at FF, the
-write data of SRAM G0). Port paths read up to 29.4 ps away from the flow's
+R2 views gave the slack below, so that block met every budget of the file.
+The worst hold path was that of its sign-off run (+4.7 ps at FF, the write
+data of SRAM G0). This timing was not repeated on the release views, whose
+sign-off run gives +9.7 ps of hold at FF. Port paths read up to 29.4 ps away from the flow's
 own constraints, which count the budgets from the derated clock at one
 register near the mean arrival rather than from the mean itself.
 
@@ -437,48 +443,48 @@ The netlist is timed with the integration SDC instead.
 9. Known weaknesses
 ===================
 
-The weaknesses known at run R2 are listed below with their figures.
+The weaknesses known at release 1.0 are listed below with their figures.
 
-.. table:: Known weaknesses, R2
+.. table:: Known weaknesses, release 1.0
 
    =============================================  ==============================  ====================================
    Weakness                                       Figure                          Effect on the chip
    =============================================  ==============================  ====================================
-   Stream pins open at the seam in the GDS        148 pins, metal ends 0.176 to   The R2 GDS does not join abutted
-                                                  0.228 um short of the die edge  instances on the mask. The GDS
-                                                                                  stream now draws the port shapes
-                                                                                  on the metal, and a GDS written
-                                                                                  since must pass the seam check
-   Early clock-to-output of the Liberty views     15.9 ps (SS), 11.7 ps (TT),     Hold at the chip on out_* reads
-   later than the macro's                         9.3 ps (FF), limit 10 ps        optimistic. Open in sign-off
-   Liberty views optimistic for boundary hold     31.6 ps (SS), 19.2 ps (FF)      Keep the margin or time flat
-   Ideal input slew in the Liberty views          About 8 ps of setup at          Small optimism on input setup
-                                                  in_valid
-   Hold margin at FF                              +4.7 ps, SRAM G0 write data     Inside the 4 to 6 ps by which flat
-                                                                                  timing at a top can read worse
-   Clock insertion at SS                          339.1 ps of 350 ps              10.9 ps left to the limit
-   Allowed clock offset, east instance later      +64.6 ps at FF                  Tight for a clock run west to east
+   Hold margin at FF                              +9.7 ps, sequencer beat_valid   Inside the 4 to 6 ps by which flat
+                                                  to weighted sum stage_valid[0]  timing at a top can read worse
+   Input registers clocked ahead of the rest      53 ps before the mean of the    Listed in sign-off as clocked
+                                                  port registers at SS            apart. Uses setup margin at the
+                                                                                  inputs, adds hold margin
+   Skew over every sink                           71.1 ps of 80 ps at SS          Mostly the input registers above
+   Worst slew                                     312.8 ps of 320 ps at FF, an    Little margin for a slower corner
+                                                  SE pin of the sequencer         model of scan_en
+   Allowed clock offset, east instance later      +59.4 ps at FF                  Tight for a clock run west to east
+   Ideal input slew in the Liberty views          Views read the pair's scan_en   Small optimism on input setup
+                                                  setup at SS 16.6 ps better
+                                                  than flat
+   Check arcs of the views carry the block's      5%, 10% on the SRAMs            A chip with other derates writes
+   own derates                                                                    the views again
    Pair not timed at TT                           -                               Offsets hold at SS and FF only
    Corner SDC files count from the clk pin        -190.8 ps hold at FF when the   Use the integration SDC for the
-                                                  netlist is timed with them      netlist
-   Liberty views carry no power and a cell area   16,188.6 um2 against a die of   Power and area reports that read the
+                                                  netlist is timed with them,     netlist
+                                                  R2 views
+   Liberty views carry no power and a cell area   Area below the die of           Power and area reports that read the
    below the die                                  33,592.3 um2                    views undercount the macro
    SRAM timing from a typical view only           Double derate, 10%              Paths at the SRAMs are estimates
    SRAM power estimated                           11.92 mW Liberty plus 16.0 mW   Power and IR drop are estimates
    Activity without cell delays                   -                               Glitch power is left out
-   IR drop static, ideal supplies at M9           1.14%                           Dynamic drop not analysed
-   DRC deck run on part of the die                68 of 338 windows, and 35,191   The chip's DRC can find markers
-                                                  stock markers in 15 rules not   in the windows not run
+   IR drop static, ideal supplies at M9           1.29% VDD, 1.22% VSS            Dynamic drop not analysed
+   DRC deck run on part of the die                68 of 338 windows, and 35,486   The chip's DRC can find markers
+                                                  stock markers in 16 rules not   in the windows not run
                                                   judged
    LVS by tracing only                            No device extracted, SRAM as    The chip's LVS is the first with
                                                   its LEF pins                    devices extracted
    No antenna rules in the kit                    -                               Antenna not checked
    Equivalence with scan_en at 0 only             scan_out not compared           Scan logic checked by simulation
                                                                                   only
-   clk pin declared USE SIGNAL in the LEF         -                               The chip's clock tree tool may
-                                                                                  need clk named as a clock pin
-   Scan chain order not in the views folder       -                               Taken from the flow's build folder
    =============================================  ==============================  ====================================
 
-The early clock-to-output, the FF hold margin and the clock insertion are also
-listed in *R2: ECO round and sign-off*, section 5.
+The seam of the R2 GDS, whose stream wires stopped short of the die edge, the
+early clock-to-output of the R2 views and their boundary hold optimism, the
+clk pin declared as a signal in the abstract and the scan chain list missing
+from the views folder are closed in release 1.0 (*Release 1.0*).

@@ -5,9 +5,8 @@ Kortrijk-SPN release
 Kortrijk-SPN is released to the chip as one folder of views, build/views,
 written from the routed and signed-off database of the block. The chip places
 the macro six times in an abutted row, as described in the document
-*Kortrijk-SPN integration notes*. The figures below are from run R2 (commit
-2ee9bab, *R2: ECO round and sign-off*) and stand until a later run replaces
-them.
+*Kortrijk-SPN integration notes*. Release 1.0 is run R3, built at commit
+6bd370e from a clean checkout and recorded in *Release 1.0*.
 
 1. Deliverables
 ===============
@@ -24,9 +23,14 @@ each file serves (section 8).
    kortrijk_spn.gds                  Layout of the macro, for the chip's GDS merge      views
    kortrijk_spn.lef                  Abstract with pins, obstructions and M9 supply     views
                                      pins, for placement and routing
-   kortrijk_spn_ss.lib               Liberty timing view at SS (0.63 V, 100 C), setup   views
-   kortrijk_spn_tt.lib               Liberty timing view at TT (0.70 V, 25 C)           views
-   kortrijk_spn_ff.lib               Liberty timing view at FF (0.77 V, 0 C), hold      views
+   kortrijk_spn_ss_late.lib          Liberty view at SS (0.63 V, 100 C), late           views
+                                     analysis, for read_liberty -max
+   kortrijk_spn_ss_early.lib         Liberty view at SS, early analysis, for            views
+                                     read_liberty -min
+   kortrijk_spn_tt_late.lib          Liberty views at TT (0.70 V, 25 C), late and       views
+   kortrijk_spn_tt_early.lib         early
+   kortrijk_spn_ff_late.lib          Liberty views at FF (0.77 V, 0 C), late and        views
+   kortrijk_spn_ff_early.lib         early
    kortrijk_spn.v                    Netlist without supplies, for flat timing and      views
                                      gate-level simulation
    kortrijk_spn_pg.v                 Netlist with VDD and VSS, for LVS and supply       views
@@ -39,6 +43,8 @@ each file serves (section 8).
    kortrijk_spn_ff.sdc               Constraints with which the FF view was written     views
    kortrijk_spn_integration.sdc      Constraints of one instance in the chip, by mode   views-sdc
                                      (func, shift) and corner, in ps and fF
+   kortrijk_spn_scan_chains.txt      Scan chains, order and inversion of every          views
+                                     flip-flop
    MANIFEST.txt                      Size and SHA-256 of every file, commit and state   views-manifest
                                      of the checkout, database and run name
    logs/                             Logs of the views run and of the checks on the     views,
@@ -47,8 +53,7 @@ each file serves (section 8).
                                      compare against
    ================================  =================================================  ================
 
-A Liberty file written for one side of a corner, early or late, is added as a
-row of its own. The three SPEF files are one extraction, because ASAP7 has one
+The three SPEF files are one extraction, because ASAP7 has one
 set of extraction rules. The integration SDC is kept in the repository as
 flow/constraints/integration.sdc, and the folder holds a copy.
 
@@ -73,7 +78,7 @@ on the views write into logs/ and checks/. The targets are listed below.
                                      instances
    ``make views-sdc``                The integration SDC copied into the folder
    ``make views-manifest``           MANIFEST.txt, named by VIEWS_RUN (default unnamed),
-                                     for example ``make views-manifest VIEWS_RUN=R2``
+                                     for example ``make views-manifest VIEWS_RUN=release-1.0``
    ================================  ==========================================================
 
 ``make views-manifest`` fails, and writes no manifest, when the GDS, the LEF,
@@ -87,40 +92,40 @@ check-bad-inputs`` gives it a folder without the LEF, which it must reject.
 3. Figures
 ==========
 
-The main figures of the block are given below from run R2. The integration
-notes derive the chip's requirements from them.
+The main figures of the block at release 1.0 are given below, from the
+release sign-off run of R3 and the own checks of the same make run
+(*Release 1.0*). The integration notes derive the chip's requirements from
+them.
 
-.. table:: Figures of the block, R2
+.. table:: Figures of the block, release 1.0
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
    Outline                                   259.2 x 129.6 um, R0 only
    Clock                                     1.0 GHz at SS in func, 200 MHz in shift
-   Setup slack at SS, func                   +168.8 ps (sign-off)
-   Hold slack at FF, func and shift          +4.7 ps (sign-off)
-   Clock insertion and skew at SS            339.1 ps and 41.3 ps over every sink
-   Allowed clock offset, east instance       +64.6 ps later, 513.2 ps earlier
+   Setup slack at SS, func                   +160.8 ps (sign-off)
+   Hold slack at FF, func and shift          +9.7 ps (sign-off)
+   Clock insertion and skew at SS            286.2 ps and 71.1 ps over every sink
+   Allowed clock offset, east instance       +59.4 ps later, 528.5 ps earlier
    Latency                                   1,559 cycles, 9,354 for six
-   Power on the workload, TT                 59.73 mW, 358.4 mW for six
-   Static IR drop                            1.14% on VDD and VSS, limit 2%
+   Power on the workload, TT                 57.69 mW, 346.1 mW for six
+   Static IR drop                            1.29% on VDD, 1.22% on VSS, limit 2%
+   Liberty views against the macro           within 2.5 ps at SS, TT and FF
    Scan chains                               8, of 774, 774 and six times 773
                                              flip-flops
-   Sign-off verdict                          SIGNOFF PASS, 28 checks
+   Sign-off verdict                          SIGNOFF PASS, 27 checks
    ========================================  ==========================================
 
 4. Open items
 =============
 
-The items below are open at run R2. The integration notes list every known
-weakness with its figure (section 9).
+Nothing stands on the pending list of the sign-off at release 1.0. The items
+below fall short of what was aimed for without breaking a limit, and the
+integration notes list every known weakness with its figure (section 9).
 
-- The GDS of R2 leaves the 148 stream pins open at the seam, because their
-  metal ends 0.176 to 0.228 um short of the die edge. The GDS stream has been
-  changed to draw the port shapes on the metal, and the GDS of the next run
-  must pass the seam check.
-- The early clock-to-output of the SS and TT Liberty views is 15.9 and 11.7 ps
-  later than the macro's own, against a limit of 10 ps. It stands on the
-  pending list of the sign-off.
-- The scan chain order is written by the flow but is not a file of the views
-  folder.
+- Hold at FF is +9.7 ps, 0.3 ps short of the +10 ps that the block was to
+  keep for the chip's flat timing.
+- The stream input registers are clocked 53 ps ahead of the mean of the port
+  registers at SS, more than the 35 ps set at the clock tree stage, and are
+  listed in the sign-off configuration as clocked apart.
