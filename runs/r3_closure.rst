@@ -184,4 +184,7 @@ power is lower by the hold buffers that are gone.
 
 Not done in this run: clustering of the clock leaves along the shift paths,
 clocking the SRAMs early, and setting the input register lead on extracted
-parasitics.
+parasitics. The last hold repair repeats the placement and reroute steps of
+the ECO round; they were left as two copies so that the ECO stage of the
+release stays as it ran, and are to become one procedure at the next change
+of that stage.

@@ -19,7 +19,30 @@ produce the figure.
    R1s   891d7a2   Sign-off        +164.8    0       -4.7    -         0    37,885    5,174 um2
    R2    2ee9bab   ECO round       +17.5     0       +4.7    0         0    37,919    5,178 um2
    R2s   2ee9bab   Sign-off        +168.8    0       +4.7    -         0    37,919    5,178 um2
+   C2    f7bfb5b   Clock tree      +14.6     0       +8.1    -         -    29,483    4,542 um2
+   R3    f7bfb5b   Detailed route  +4.6      0       -9.9    0         0    29,544    4,547 um2
+   R3e   f7bfb5b   ECO round       +33.7     0       -4.9    0         0    29,659    4,560 um2
+   R3s   f7bfb5b   Sign-off        +158.9    0       -4.9    -         0    29,659    4,560 um2
+   R3f   6bd370e   Last hold fix   +50.3     0       +9.7    0         0    29,673    4,561 um2
+   R3r   6bd370e   Release run     +160.8    0       +9.7    -         0    29,673    4,561 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
+
+The clock tree and hold figures of the same runs are given below. Insertion
+is the latest sink at SS, estimated at the clock tree stage and extracted
+after routing (own script); clock buffers count every buffer of the tree, and
+power is the sign-off figure on the workload.
+
+.. table:: Clock tree and hold
+
+   ====  ============  =============  =============  ===========  ==========
+   Run   Hold buffers  Clock buffers  Insertion, SS  Skew, SS     Power
+   ====  ============  =============  =============  ===========  ==========
+   C1    9,007         1,238          348.8 (est.)   26.0 (est.)  -
+   R2s   9,161         1,238          339.1          41.3         59.7 mW
+   C2    1,030         958            301.8 (est.)   60.2 (est.)  -
+   R3s   1,195         958            284.6          71.1         57.7 mW
+   R3r   1,209         958            286.2          71.1         57.7 mW
+   ====  ============  =============  =============  ===========  ==========
 
 Records:
 
@@ -29,5 +52,10 @@ Records:
   whose setup misses of the flow's SDC on scan_en do not exist. Its figures
   are in signoff.csv.
 - R2 and R2s: the ECO stage on R1's routed database, GDS, the whole sign-off
-  run and every own check (r2_eco.rst). Its sign-off figures are in
+  run and every own check (r2_eco.rst).
+- C2: the clock tree stage of f7bfb5b on R2's placed database, at 4 threads,
+  before the full run (r3_closure.rst).
+- R3 to R3r: the flow from a clean checkout, its first sign-off run, the ECO
+  stage again with its last hold repair, and the release run
+  (r3_closure.rst, release-1.0.rst). The release run's figures are in
   signoff.csv.
