@@ -145,10 +145,14 @@ eco: route
 	$(call flow_stage,extract,$(FLOW_OUT)/5_route.spef, \
 	  $(FLOW_OUT)/5_route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_COMMON), \
 	  $(call flow_openroad,extract))
-	$(call flow_stage,eco,$(FLOW_OUT)/6_final.odb, \
+	$(call flow_stage,eco,$(FLOW_OUT)/6_eco.odb, \
 	  $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef $(FLOW_SCRIPTS)/eco.tcl \
-	  $(FLOW_SCRIPTS)/hold_fix.tcl $(FLOW_LATE), \
+	  $(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_LATE), \
 	  $(call flow_openroad,eco))
+	$(call flow_stage,hold_fix,$(FLOW_OUT)/6_final.odb, \
+	  $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/6_eco.spef $(FLOW_SCRIPTS)/hold_fix.tcl \
+	  $(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_LATE), \
+	  $(call flow_openroad,hold_fix))
 
 flow_gds = env $(FLOW_ENV) klayout -zz -r $(FLOW_SCRIPTS)/gds_stream.py
 

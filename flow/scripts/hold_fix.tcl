@@ -1,89 +1,90 @@
 # ============================================================================
 # hold_fix.tcl
-# Last hold repair on the routed ECO database
+# Last hold repair of kortrijk_spn: 6_eco.odb to 6_final.odb
 # ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] eco_round.tcl]
+
+set report_dir $flow_build/reports
+file mkdir $report_dir
 
 # The ECO round routes every signal net again, clock nets included, which
 # moves a few hold paths by up to 16 ps after their repair. The endpoints
 # under the margin get their hold delay here, and the data nets are routed
-# again while the clock nets keep their wires, so the clock arrivals stay as
-# the repair saw them. Routing only the nets whose pins changed stopped on
+# again while the clock nets keep their wires, so that the clock arrivals stay
+# as the repair saw them. Routing only the nets whose pins changed stopped on
 # DRT-1231 (a gather flop's SE pin without an access point) after three
 # iterations of 17 minutes each, with 65 violations left.
+#
+# The block keeps +10 ps of hold at every corner on its own timing, the
+# margin that the chip has on flat timing. Routing the data nets again took
+# up to 1.3 ps from a repaired path (run R3: +11.0 ps on the repair's
+# estimate, +9.7 ps routed), so the repair margin lies 3 ps above the target.
+# A second round runs only where the routed result misses the target.
+set hold_target     10
+set hold_fix_margin 13
+set hold_fix_rounds 2
 
-set hold_fix_margin 11
+open_routed 6_eco.odb $flow_build/6_eco.spef
+set route_violations [report_route_violations $report_dir/6_eco.rpt]
 
-set fill_cells {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+set database 6_eco.odb
+for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
+  set under_target [hold_endpoints $hold_target]
+  set under_margin [hold_endpoints $hold_fix_margin]
+  puts "Hold fix: $under_target endpoints under $hold_target ps and $under_margin\
+    under $hold_fix_margin ps at SS or FF"
+  if {$round == 1 ? $under_margin == 0 : $under_target == 0} {
+    break
   }
-}
-
-proc hold_endpoints {margin} {
-  set count 0
-  foreach corner {ss ff} {
-    incr count [llength [find_timing_paths -path_delay min -scenes $corner \
-      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
-  }
-  return $count
-}
-
-set endpoints [hold_endpoints $hold_fix_margin]
-puts "Hold fix: $endpoints endpoints under $hold_fix_margin ps at SS or FF"
-if {$endpoints > 0} {
-  set masters_before {}
-  foreach inst [$block getInsts] {
-    dict set masters_before $inst [[$inst getMaster] getName]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $hold_fix_margin
-  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-
-  # Only new and resized cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $masters_before $inst] &&
-        [dict get $masters_before $inst] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "Hold fix: $rerouted data nets to route again"
-
-  filler_placement $fill_cells
-  connect_supplies
-  detailed_route -output_drc $report_dir/6_hold_fix_drc.rpt -verbose 1
-  set route_violations [drt::detailed_route_num_drvs]
-  if {$route_violations > 0} {
-    error "$route_violations routing violations remain after the hold fix"
-  }
-
-  check_placement -verbose
-  require_supplies
+  puts "Hold fix: round $round"
+  eco_round 6_hold_fix_$round "repair_hold $hold_fix_margin" data
+  set route_violations 0
+  set database 6_final.odb
   save_stage 6_final.odb
   write_views
+  extract_to $flow_build/6_final.spef
+}
+if {$round > $hold_fix_rounds} {
+  set under_target [hold_endpoints $hold_target]
+  puts "Hold fix: $under_target endpoints under $hold_target ps after $hold_fix_rounds rounds"
+}
+if {$database eq "6_eco.odb"} {
+  puts "Hold fix: nothing to repair, 6_eco.odb is final"
+  file copy -force $flow_build/6_eco.odb $flow_build/6_final.odb
+  file copy -force $flow_build/6_eco.spef $flow_build/6_final.spef
+  write_views
+}
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_build/6_final.spef
-  read_parasitics $flow_build/6_final.spef
-  puts "Hold fix: [hold_endpoints 0] endpoints with negative hold slack remain"
+# ============================================================================
+# Final reports
+# ============================================================================
+
+sta::redirect_file_begin $report_dir/6_final.rpt
+puts "Timing with extracted parasitics\n"
+timing_table {ss ff}
+puts "\nClock tree at SS\n"
+clock_summary ss
+puts [format "\nSlowest clock pin transition %.1f ps" [clock_sink_slew]]
+puts [format "\nSlew violations %d, capacitance violations %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts "\nRouting violations $route_violations\n"
+puts [format "Hold endpoints under %d ps at SS or FF: %d\n" $hold_target [hold_endpoints $hold_target]]
+report_wire_length -detailed_route -summary
+puts ""
+cell_summary
+puts ""
+report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+sta::redirect_file_end
+
+if {[timing_violations] > 0} {
+  puts "Timing is still violated after the hold fix"
+}
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  puts "Slew or capacitance limits are still broken after the hold fix"
 }
