@@ -149,12 +149,21 @@ The checks have these limits:
 
 ``make check-bad-inputs`` (scripts/bad_inputs.sh, run by ``make signoff``)
 gives each own check one bad input made from the good one and fails unless
-the check rejects it: an RTL copy whose out_valid is never reset (four-state
-run), a final netlist with one chain broken (scan shift), the placed database
-without a clock tree (insertion and skew), a LEF with one east pin moved 36 nm
-(pin match), a netlist with every LVT cell swapped for SLVT (SLVT share), and
-FF views with the input setup or hold constraints moved (views check,
-abutment). Each was rejected in run R2 (runs/r2_eco.rst).
+the check rejects it. The 14 cases are: an RTL copy whose out_valid is never
+reset, and one whose SRAM G1 is clocked on the falling edge (four-state run
+and its SRAM clock checks); one depth bit flipped in the chain run's expected
+output (chain); a final netlist with one chain broken by a scan input tied
+low (scan shift); the placed database, which has no clock tree (insertion and
+skew); a LEF with one east pin moved 36 nm (pin match); a netlist with every
+LVT cell swapped for SLVT (SLVT share); FF views with the input setup or hold
+constraints moved (views check, abutment); the integration SDC with an
+insertion delay of 600 ps in place of its table's (integration timing); a GDS
+with one east pin 0.5 um off, and one with an M8 shape 20 nm from the east
+strap (seam); and a views folder without its abstract LEF (views manifest).
+The cases of the four-state run (out_valid), scan shift, clock tree, pin
+match, SLVT share, views check and abutment were rejected from run R2 on
+(runs/r2_eco.rst), the others from the run that added them, and all 14 in the
+make run of release 1.1 (runs/release-1.1.rst).
 
 4. Weaknesses
 =============

@@ -20,7 +20,7 @@ VIEWS_ENV := env FLOW_BUILD=$(FLOW_OUT) PLATFORM_DIR=$(FLOW_PLATFORM) \
 
 VIEWS_SDC := $(FLOW_DIR)/constraints/views.sdc $(FLOW_DIR)/constraints/kortrijk_spn.sdc
 
-.PHONY: views check-views check-pins check-liberty check-abutment check-slvt
+.PHONY: views check-views check-pins check-liberty check-abutment check-integration check-slvt
 
 # ============================================================================
 # Views
@@ -63,7 +63,7 @@ check_run = $(VIEWS_ENV) CHECK_CORNER=$(2) CHECK_SIDE=$(3) \
   sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/$(1).tcl \
   > $(VIEWS_LOGS)/$(1)_$(2)_$(3).log 2>&1
 
-check-views: check-pins check-seam check-liberty check-abutment check-slvt
+check-views: check-pins check-seam check-liberty check-abutment check-integration check-slvt
 
 check-pins: views
 	$(PYTHON) scripts/pin_match.py $(VIEWS_NAME).lef
@@ -88,10 +88,24 @@ check-liberty: views
 
 check-abutment: views
 	@status=0; \
-	for corner in ss ff; do \
+	for corner in $(VIEWS_CORNERS); do \
 	  for side in flat model; do \
 	    $(call check_run,abutted_timing,$${corner},$${side}) || status=1; \
 	    tail -n 10 $(VIEWS_LOGS)/abutted_timing_$${corner}_$$side.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# One instance with the handed-off integration SDC, each mode at each corner
+check-integration: views views-sdc
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in func shift; do \
+	    $(VIEWS_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	      sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/integration_timing.tcl \
+	      > $(VIEWS_LOGS)/integration_timing_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -A3 '^Check' $(VIEWS_LOGS)/integration_timing_$${corner}_$$mode.log | sed 's/^/  /'; \
+	    tail -n 1 $(VIEWS_LOGS)/integration_timing_$${corner}_$$mode.log; \
 	  done; \
 	done; \
 	exit $$status

@@ -205,6 +205,19 @@ else
 fi
 
 # ============================================================================
+# Integration timing: an insertion delay of 600 ps in place of the SDC's
+# ============================================================================
+
+# The port budgets then reach past the period on the input side and before
+# the clock edge on the output side
+if [ -s "$views/kortrijk_spn_integration.sdc" ]; then
+  expect_failure integration_timing env CHECK_CORNER=ss CHECK_MODE=func CHECK_INSERTION=600 \
+    "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/integration_timing.tcl
+else
+  cannot integration_timing
+fi
+
+# ============================================================================
 # Seam: one east pin 0.5 um off, an M8 shape 20 nm from the east strap
 # ============================================================================
 
