@@ -122,7 +122,13 @@ proc eco_round {name repair wires} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route -end_incremental
+  # In a session opened on a routed database, the incremental global route
+  # counts only the nets that it routes again: the last hold repair of run
+  # R4 at a 13 ps margin left 1 overflow on one M2 edge of 3.4 million
+  # (GRT-0116) over its 518 rerouted nets, and stopped there. The overflow
+  # is left to the detailed router, and the round fails on any routing
+  # violation that it leaves.
+  global_route -end_incremental -allow_congestion -verbose
 
   set rerouted 0
   foreach net [$block getNets] {
