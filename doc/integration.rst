@@ -6,10 +6,11 @@ Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
 port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. Release 1.0 is run R3 at commit 6bd370e,
-recorded in *Release 1.0* and *R3: hold repair by cause and a shallower clock
-tree*. Figures marked R2 come from the earlier run of commit 2ee9bab and were
-not measured again.
+below names the run that gave it. Release 1.1 is run R4, the flow of commit
+4247913 on the routed database of run R3, recorded in *Release 1.1* and *R4:
+last hold repair with a margin for the reroute*; R3 is recorded in *R3: hold
+repair by cause and a shallower clock tree*. Figures marked R2 come from the
+earlier run of commit 2ee9bab and were not measured again.
 
 1. Placement
 ============
@@ -83,26 +84,26 @@ reaches every register and SRAM clock pin of the instance.
 
 The chip's clock tree ends at the six clk pins and must balance against the
 insertion delay inside the block. The table gives the block's clock arrival
-at its registers in release 1.0. The Liberty views give the same tree as the
+at its registers in release 1.1. The Liberty views give the same tree as the
 min_clock_tree_path and max_clock_tree_path arcs of clk, which a clock tree
 tool can take as the pin's insertion delay.
 
-.. table:: Clock arrival inside one instance, release 1.0
+.. table:: Clock arrival inside one instance, release 1.1
 
    ======  ==================  ==================  =========================
    Corner  Mean at registers,  Mean at registers,  clk arcs of the late
            views' SPEF         sign-off run        view, rise, min to max
    ======  ==================  ==================  =========================
-   SS      261.1 ps            267.6 ps              204.5 to 283.9 ps
-   TT      203.5 ps            208.2 ps              164.3 to 224.1 ps
-   FF      172.1 ps            175.4 ps              143.3 to 191.4 ps
+   SS      261.3 ps            267.8 ps              204.7 to 283.7 ps
+   TT      203.7 ps            208.4 ps              164.5 to 224.0 ps
+   FF      172.2 ps            175.5 ps              143.5 to 191.3 ps
    ======  ==================  ==================  =========================
 
 The first column is measured with the netlist and SPEF of the views and is
 the insertion delay that the integration SDC uses (section 6). The sign-off
 run extracts its own parasitics. Over every sink, SRAM clock pins included,
-the insertion at SS is 286.2 ps against the limit of 350 ps, and the skew is
-71.1 ps against 80 ps. The skew is mostly the 148 stream input registers,
+the insertion at SS is 286.0 ps against the limit of 350 ps, and the skew is
+70.7 ps against 80 ps. The skew is mostly the 148 stream input registers,
 which are clocked about 53 ps ahead of the mean of the port registers on
 purpose, so that the neighbour's output can change right after the clock.
 
@@ -121,25 +122,26 @@ instances allow, taken from their slack with no offset. The offset is the
 arrival at the east instance's clk pin less the arrival at the west
 instance's.
 
-.. table:: Allowed clock offset between neighbours, release 1.0
+.. table:: Allowed clock offset between neighbours, release 1.1
 
    ==========================  ===========  ====================================
    Offset                      Limit        Set by
    ==========================  ===========  ====================================
    East instance later         +59.4 ps     Boundary hold at FF (front_depth[14]
                                             of the east instance)
-   East instance earlier       -528.5 ps    Boundary setup at SS (gate_enable
+   East instance earlier       -530.2 ps    Boundary setup at SS (gate_enable
                                             of the east instance)
    ==========================  ===========  ====================================
 
-The pair was timed flat, with the netlist and SPEF of each instance, at SS and
-FF. On the R2 pair, timing it with the east clock shifted by the limits of
+The pair was timed flat, with the netlist and SPEF of each instance, at SS, TT
+and FF. At TT its boundary paths allow +82.4 ps (hold) and -645.9 ps
+(setup), inside the limits above. On the R2 pair, timing it with the east clock shifted by the limits of
 that run left +0.6 ps of hold and +0.2 ps of setup, which shows that the
 slack moves one for one with the offset. That trial was not repeated on the
 release views. The limits already hold the block's
 clock uncertainty (30 ps setup, 10 ps hold) and its 5% on-chip variation, but
 not the chip's own uncertainty or the variation on its clock wires, which the
-chip must subtract from them. The TT corner was not timed for the pair. A
+chip must subtract from them. A
 clock that runs along the row should reach the east end first, because a late
 east instance uses up hold margin and an early one only setup margin.
 
@@ -208,7 +210,7 @@ The activity is the testbench's workload run, one random stripe of 512 x 64
 pixels over 34.3 us, during which the pipeline clock runs throughout. The
 breakdown by group is that of the power report.
 
-.. table:: Power on the workload, release 1.0
+.. table:: Power on the workload, release 1.1
 
    =====================  ============  ==============  =========
    Group                  One instance  Six instances   Share
@@ -216,15 +218,15 @@ breakdown by group is that of the power report.
    Clock network          11.21 mW      67.2 mW         19.4%
    Registers              11.85 mW      71.1 mW         20.5%
    SRAM                   27.92 mW      167.5 mW        48.4%
-   Logic                  6.70 mW       40.2 mW         11.6%
-   Total                  57.69 mW      346.1 mW        100%
+   Logic                  6.75 mW       40.5 mW         11.7%
+   Total                  57.74 mW      346.4 mW        100%
    =====================  ============  ==============  =========
 
 Leakage is 0.61 mW of each instance's total. The SRAM row is an estimate. The
 SRAM's Liberty gives 11.92 mW for the four SRAMs, and the sign-off
 configuration adds the specification's 4 mW for each SRAM, 16.0 mW in all. The
 activity comes from a simulation without cell delays, so glitch power is left
-out. The supply current at 0.70 V is 82.4 mA per instance and 494 mA for six.
+out. The supply current at 0.70 V is 82.5 mA per instance and 495 mA for six.
 
 The Liberty views carry no power data, so a power tool that reads them alone
 sees none for the macro. The chip takes the figures above, or runs its own
@@ -245,7 +247,7 @@ below.
    Share                                            Percent   mV
    ===============================================  ========  =======
    Total, specification                             2.00%     14.0
-   Block, M9 pins to cells, VDD (VSS 1.22%)         1.29%     9.04
+   Block, M9 pins to cells, VDD (VSS 1.22%)         1.29%     9.05
    Chip, bumps to the M9 pins of every instance     0.71%     5.0
    ===============================================  ========  =======
 
@@ -319,28 +321,30 @@ at 1 in shift. The file constrains the ports of kortrijk_spn, so it is not
 read as it is at the chip's top level.
 
 One instance timed in OpenSTA with the file, the netlist and the SPEF of the
-R2 views gave the slack below, so that block met every budget of the file.
-The worst hold path was that of its sign-off run (+4.7 ps at FF, the write
-data of SRAM G0). This timing was not repeated on the release views, whose
-sign-off run gives +9.7 ps of hold at FF. Port paths read up to 29.4 ps away from the flow's
-own constraints, which count the budgets from the derated clock at one
-register near the mean arrival rather than from the mean itself.
+release views gives the slack below (``make check-integration``, an own check
+of ``make signoff``, run R4r), so the block meets every budget of the file.
+The worst hold path at FF is that of its sign-off run (+11.4 ps, sequencer
+beat_valid to weighted sum stage_valid[0]). On the R2 views, port paths read
+up to 29.4 ps away from the flow's own constraints, which count the budgets
+from the derated clock at one register near the mean arrival rather than from
+the mean itself; that comparison was not repeated.
 
-.. table:: One instance timed with the integration SDC, R2 views
+.. table:: One instance timed with the integration SDC, release 1.1 (R4r)
 
    ======  ==========  =========  ==========  =========
    Corner  func setup  func hold  shift       shift
                                   setup       hold
    ======  ==========  =========  ==========  =========
-   SS      +176.8 ps   +26.3 ps   +3,479 ps   +29.8 ps
-   TT      +287.4 ps   +14.1 ps   +3,540 ps   +14.1 ps
-   FF      +338.8 ps   +4.7 ps    +3,577 ps   +5.9 ps
+   SS      +175.7 ps   +27.2 ps   +3,464 ps   +38.2 ps
+   TT      +282.8 ps   +19.9 ps   +3,529 ps   +21.2 ps
+   FF      +337.6 ps   +11.4 ps   +3,567 ps   +11.4 ps
    ======  ==========  =========  ==========  =========
 
-In shift, OpenSTA reports 12,420 unconstrained endpoints with this file, as
-with the flow's shift constraints, because scan_en at 1 disables the checks
+In shift, OpenSTA reported 12,420 unconstrained endpoints with this file on
+the R2 views, as with the flow's shift constraints, because scan_en at 1 disables the checks
 at the D pins of the scan flip-flops. The file loads without a warning
-against the netlist and against the SS Liberty view.
+against the netlist at every corner in both modes (logs of run R4r); it
+loaded without one against the SS Liberty view of R2.
 
 6.3 Liberty views at the boundary
 ---------------------------------
@@ -443,28 +447,28 @@ The netlist is timed with the integration SDC instead.
 9. Known weaknesses
 ===================
 
-The weaknesses known at release 1.0 are listed below with their figures.
+The weaknesses known at release 1.1 are listed below with their figures.
 
-.. table:: Known weaknesses, release 1.0
+.. table:: Known weaknesses, release 1.1
 
    =============================================  ==============================  ====================================
    Weakness                                       Figure                          Effect on the chip
    =============================================  ==============================  ====================================
-   Hold margin at FF                              +9.7 ps, sequencer beat_valid   Inside the 4 to 6 ps by which flat
-                                                  to weighted sum stage_valid[0]  timing at a top can read worse
+   Hold margin at FF                              +11.4 ps, sequencer beat_valid  1.4 ps over the +10 ps kept for
+                                                  to weighted sum stage_valid[0]  the 4 to 6 ps by which flat timing
+                                                                                  at a top can read worse
    Input registers clocked ahead of the rest      53 ps before the mean of the    Listed in sign-off as clocked
                                                   port registers at SS            apart. Uses setup margin at the
                                                                                   inputs, adds hold margin
-   Skew over every sink                           71.1 ps of 80 ps at SS          Mostly the input registers above
-   Worst slew                                     312.8 ps of 320 ps at FF, an    Little margin for a slower corner
-                                                  SE pin of the sequencer         model of scan_en
+   Skew over every sink                           70.7 ps of 80 ps at SS          Mostly the input registers above
+   Worst slew                                     259.1 ps of 320 ps at FF, an    312.8 ps in R3 at another SE pin;
+                                                  SE pin of the sequencer         the scan_en wires decide it
    Allowed clock offset, east instance later      +59.4 ps at FF                  Tight for a clock run west to east
    Ideal input slew in the Liberty views          Views read the pair's scan_en   Small optimism on input setup
-                                                  setup at SS 16.6 ps better
+                                                  setup at SS 16.5 ps better
                                                   than flat
    Check arcs of the views carry the block's      5%, 10% on the SRAMs            A chip with other derates writes
    own derates                                                                    the views again
-   Pair not timed at TT                           -                               Offsets hold at SS and FF only
    Corner SDC files count from the clk pin        -190.8 ps hold at FF when the   Use the integration SDC for the
                                                   netlist is timed with them,     netlist
                                                   R2 views
@@ -474,7 +478,7 @@ The weaknesses known at release 1.0 are listed below with their figures.
    SRAM power estimated                           11.92 mW Liberty plus 16.0 mW   Power and IR drop are estimates
    Activity without cell delays                   -                               Glitch power is left out
    IR drop static, ideal supplies at M9           1.29% VDD, 1.22% VSS            Dynamic drop not analysed
-   DRC deck run on part of the die                68 of 338 windows, and 35,486   The chip's DRC can find markers
+   DRC deck run on part of the die                68 of 338 windows, and 35,468   The chip's DRC can find markers
                                                   stock markers in 16 rules not   in the windows not run
                                                   judged
    LVS by tracing only                            No device extracted, SRAM as    The chip's LVS is the first with
@@ -487,4 +491,6 @@ The weaknesses known at release 1.0 are listed below with their figures.
 The seam of the R2 GDS, whose stream wires stopped short of the die edge, the
 early clock-to-output of the R2 views and their boundary hold optimism, the
 clk pin declared as a signal in the abstract and the scan chain list missing
-from the views folder are closed in release 1.0 (*Release 1.0*).
+from the views folder are closed in release 1.0 (*Release 1.0*). The hold
+margin under +10 ps at FF and the pair untimed at TT are closed in release 1.1
+(*Release 1.1*).

@@ -5,8 +5,10 @@ Kortrijk-SPN release
 Kortrijk-SPN is released to the chip as one folder of views, build/views,
 written from the routed and signed-off database of the block. The chip places
 the macro six times in an abutted row, as described in the document
-*Kortrijk-SPN integration notes*. Release 1.0 is run R3, built at commit
-6bd370e from a clean checkout and recorded in *Release 1.0*.
+*Kortrijk-SPN integration notes*. Release 1.1 is run R4, built from a clean
+checkout with the flow of commit 4247913 on the routed database of run R3,
+signed off at commit 33152a5 and recorded in *Release 1.1*. Release 1.0 (run
+R3) is recorded in *Release 1.0*.
 
 1. Deliverables
 ===============
@@ -74,11 +76,11 @@ on the views write into logs/ and checks/. The targets are listed below.
    ``make views``                    The views alone, from 6_final.odb (VIEWS_STAGE=3_place
                                      gives early views of the placed database)
    ``make check-views``              The own checks on the views, among them the pin match,
-                                     the Liberty views against the macro and two abutted
-                                     instances
+                                     the Liberty views against the macro, two abutted
+                                     instances and one instance with the integration SDC
    ``make views-sdc``                The integration SDC copied into the folder
    ``make views-manifest``           MANIFEST.txt, named by VIEWS_RUN (default unnamed),
-                                     for example ``make views-manifest VIEWS_RUN=release-1.0``
+                                     for example ``make views-manifest VIEWS_RUN=release-1.1``
    ================================  ==========================================================
 
 ``make views-manifest`` fails, and writes no manifest, when the GDS, the LEF,
@@ -92,26 +94,26 @@ check-bad-inputs`` gives it a folder without the LEF, which it must reject.
 3. Figures
 ==========
 
-The main figures of the block at release 1.0 are given below, from the
-release sign-off run of R3 and the own checks of the same make run
-(*Release 1.0*). The integration notes derive the chip's requirements from
+The main figures of the block at release 1.1 are given below, from the
+whole sign-off run of R4 and the own checks of the same make run
+(*Release 1.1*). The integration notes derive the chip's requirements from
 them.
 
-.. table:: Figures of the block, release 1.0
+.. table:: Figures of the block, release 1.1
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
    Outline                                   259.2 x 129.6 um, R0 only
    Clock                                     1.0 GHz at SS in func, 200 MHz in shift
-   Setup slack at SS, func                   +160.8 ps (sign-off)
-   Hold slack at FF, func and shift          +9.7 ps (sign-off)
-   Clock insertion and skew at SS            286.2 ps and 71.1 ps over every sink
-   Allowed clock offset, east instance       +59.4 ps later, 528.5 ps earlier
+   Setup slack at SS, func                   +162.4 ps (sign-off)
+   Hold slack at FF, func and shift          +11.4 ps (sign-off)
+   Clock insertion and skew at SS            286.0 ps and 70.7 ps over every sink
+   Allowed clock offset, east instance       +59.4 ps later, 530.2 ps earlier
    Latency                                   1,559 cycles, 9,354 for six
-   Power on the workload, TT                 57.69 mW, 346.1 mW for six
+   Power on the workload, TT                 57.74 mW, 346.4 mW for six
    Static IR drop                            1.29% on VDD, 1.22% on VSS, limit 2%
-   Liberty views against the macro           within 2.5 ps at SS, TT and FF
+   Liberty views against the macro           within 2.7 ps at SS, TT and FF
    Scan chains                               8, of 774, 774 and six times 773
                                              flip-flops
    Sign-off verdict                          SIGNOFF PASS, 27 checks
@@ -120,12 +122,13 @@ them.
 4. Open items
 =============
 
-Nothing stands on the pending list of the sign-off at release 1.0. The items
-below fall short of what was aimed for without breaking a limit, and the
+Nothing stands on the pending list of the sign-off at release 1.1. The item
+below falls short of what was aimed for without breaking a limit, and the
 integration notes list every known weakness with its figure (section 9).
 
-- Hold at FF is +9.7 ps, 0.3 ps short of the +10 ps that the block was to
-  keep for the chip's flat timing.
 - The stream input registers are clocked 53 ps ahead of the mean of the port
   registers at SS, more than the 35 ps set at the clock tree stage, and are
   listed in the sign-off configuration as clocked apart.
+
+The hold margin at FF, +9.7 ps at release 1.0, is +11.4 ps at release 1.1,
+over the +10 ps that the block keeps for the chip.

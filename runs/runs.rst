@@ -25,6 +25,9 @@ produce the figure.
    R3s   f7bfb5b   Sign-off        +158.9    0       -4.9    -         0    29,659    4,560 um2
    R3f   6bd370e   Last hold fix   +50.3     0       +9.7    0         0    29,673    4,561 um2
    R3r   6bd370e   Release run     +160.8    0       +9.7    -         0    29,673    4,561 um2
+   R4e   4247913   ECO round       +33.7     0       -4.9    0         0    29,659    4,560 um2
+   R4f   4247913   Last hold fix   +39.4     0       +11.4   0         0    29,928    4,588 um2
+   R4r   33152a5   Release run     +162.4    0       +11.4   -         0    29,928    4,588 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -42,6 +45,7 @@ power is the sign-off figure on the workload.
    C2    1,030         958            301.8 (est.)   60.2 (est.)  -
    R3s   1,195         958            284.6          71.1         57.7 mW
    R3r   1,209         958            286.2          71.1         57.7 mW
+   R4r   1,464         958            286.0          70.7         57.7 mW
    ====  ============  =============  =============  ===========  ==========
 
 Records:
@@ -57,5 +61,9 @@ Records:
   before the full run (r3_closure.rst).
 - R3 to R3r: the flow from a clean checkout, its first sign-off run, the ECO
   stage again with its last hold repair, and the release run
-  (r3_closure.rst, release-1.0.rst). The release run's figures are in
+  (r3_closure.rst, release-1.0.rst). The release run's figures were in
+  signoff.csv at commit 62fff85.
+- R4e to R4r: the ECO stage and the last hold repair on R3's routed
+  database, in a clean clone, the views and the release run
+  (r4_hold.rst, release-1.1.rst). The release run's figures are in
   signoff.csv.

@@ -8,76 +8,88 @@ refined from eight neighbours that its guidance picks from the 7 x 7 window
 around it, with a bit-exact rounded division, edge replication at the stripe
 edges and re-injection of measured depth.
 
-![Routed layout, release 1.0](runs/r3_route.png)
+![Routed layout, release 1.1](runs/r4_route.png)
 
-Release 1.0 is the routed design of run R3 (flow of commit 6bd370e, built
-from a clean checkout). Its whole sign-off run gives **SIGNOFF PASS** with 27
-checks passed, in both modes, func and shift, at SS, TT and FF, and the run
-under the release bars gives **SIGNOFF PASS** with 28 checks, with nothing on
-the pending list (runs/release-1.0.rst). Every own check passes and rejects
-its bad input. One aim of the closure work is missed by 0.3 ps: hold at FF is
-+9.7 ps against the +10 ps the block was to keep for the chip.
+Release 1.1 is the routed design of run R4: the ECO round and the last hold
+repair of commit 4247913, run in a clean clone on the routed database of run
+R3, with the record run at commit 33152a5. Its whole sign-off run
+gives **SIGNOFF PASS** with 27 checks passed, in both modes, func and shift,
+at SS, TT and FF, and the run under the release bars gives **SIGNOFF PASS**
+with 28 checks, with nothing on the pending list
+(runs/release-1.1.rst). Every own check passes and rejects its bad input.
+Hold at FF is +11.4 ps, over the +10 ps that the block keeps for the chip.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured figure
-of release 1.0, with the run and commit that gave it. Sign-off figures are
-from the whole `signoff` run of the release (run R3r, runs/signoff.csv).
+of release 1.1, with the run that gave it. Sign-off figures are from the
+whole `signoff` run of the release (run R4r, runs/signoff.csv), own-script
+figures from the own checks of the same make run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | 0 ps slack | +160.8 ps (func), +3.44 ns (shift) | R3r sign-off, 6bd370e |
-| Hold at FF | 0 ps slack | +9.7 ps (func and shift) | R3r sign-off, 6bd370e |
-| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 312.8 ps against 320 ps at FF | R3r sign-off, 6bd370e |
-| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R3r sign-off, 6bd370e |
-| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R3r sign-off; `make chain` |
-| Clock insertion at SS | at most 350 ps | 286.2 ps over every sink, SRAMs included | own script, R3r |
-| Clock skew at SS | at most 80 ps | 71.1 ps over every sink; port skew 12.4 ps (sign-off, input registers listed apart) | own script and sign-off, R3r |
-| Static IR drop | 2% per rail | 1.29% VDD, 1.22% VSS | R3r sign-off, 6bd370e |
-| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R3r |
-| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R3r sign-off, 6bd370e |
-| SLVT share | at most 28% of cells | 15.2% | own script, R3r |
-| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output within 2.5 ps at SS, TT and FF | own script, R3r |
-| Two abutted instances, SS and FF | setup and hold met | met flat and with the views; boundary hold +118.7 ps (SS) and +59.4 ps (FF) flat, views within 6.4 ps of flat | own script, R3r |
-| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own scripts, R3r |
-| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains | own scripts, R3r |
-| Cells | about 48,000 estimated | 27,284 after synthesis, 29,673 routed, 1,209 of them hold buffers | S1, R3r |
-| Line and branch coverage | 90% | 100% and 100% | R3r sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R3r sign-off |
-| Power | (recorded) | 57.7 mW on the workload, 11.2 mW of it in the clock network | R3r sign-off |
+| Setup at SS, 1.0 GHz | 0 ps slack | +162.4 ps (func), +3.44 ns (shift) | R4r sign-off |
+| Hold at FF | 0 ps slack | +11.4 ps (func and shift); +19.9 ps at TT, +27.2 ps at SS | R4r sign-off |
+| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 259.1 ps against 320 ps at FF | R4r sign-off |
+| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R4r sign-off |
+| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R4r sign-off; `make chain` |
+| Clock insertion at SS | at most 350 ps | 286.0 ps over every sink, SRAMs included | own script, R4r |
+| Clock skew at SS | at most 80 ps | 70.7 ps over every sink; port skew 13.0 ps (sign-off, input registers listed apart) | own script and sign-off, R4r |
+| Static IR drop | 2% per rail | 1.29% VDD, 1.22% VSS | R4r sign-off |
+| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R4r |
+| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R4r sign-off |
+| SLVT share | at most 28% of cells | 15.0% | own script, R4r |
+| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output within 2.7 ps at SS, TT and FF | own script, R4r |
+| Two abutted instances, SS, TT and FF | setup and hold met | met flat and with the views; boundary hold +118.7 ps (SS), +82.4 ps (TT) and +59.4 ps (FF) flat, views within 6.4 ps of flat | own script, R4r |
+| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +11.4 ps at FF | own script, R4r |
+| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own scripts, R4r |
+| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains | own scripts, R4r |
+| Cells | about 48,000 estimated | 27,284 after synthesis, 29,928 routed, 1,464 of them hold buffers | S1, R4r |
+| Line and branch coverage | 90% | 100% and 100% | R4r sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R4r sign-off |
+| Power | (recorded) | 57.7 mW on the workload, 11.2 mW of it in the clock network | R4r sign-off |
 
 The RTL is frozen at commit 77b9b17 (NEIGHBORS = 8, L = 1,559, 3,735 um2 of
 standard cells, outline 259.2 x 129.6 um).
 
-## Closed and open at 1.0
+## Closed and open at 1.1
 
-Closed at 1.0 (figures of R3r, commit 6bd370e):
+Closed at 1.1 (figures of R4r):
+
+- Hold at FF: +11.4 ps in both modes, against +9.7 ps at 1.0, from a last
+  hold repair whose margin covers what the data reroute after it takes
+  (runs/r4_hold.rst). The ECO round and the last hold repair are two flow
+  stages with one shared procedure.
+- One instance timed with the handed-off integration SDC, in func and shift
+  at SS, TT and FF, is an own check now (`make check-integration`, in
+  `make signoff`), and the abutted pair is timed at TT too.
+
+Closed at 1.0 and standing at 1.1:
 
 - Sign-off: SIGNOFF PASS in both modes at SS, TT and FF, with nothing on the
   pending list, and every own check passes and rejects its bad input.
-- Hold buffers by cause: 1,209 against 9,161 in R2, after the scan chains
-  were stitched again in clock leaf order, the hold margin was set to the
-  chip's 10 ps plus 1 ps and the HB delay cells were freed for hold repair
-  (runs/r3_closure.rst).
-- Clock tree: 286.2 ps of insertion at SS against 339.1 ps in R2, with SLVT
-  buffers, the clock gates beside their branch roots and no padding past the
-  slowest branch.
-- Liberty views: early and late views per corner, within 2.5 ps of the macro,
-  and the pair's boundary hold within 6.4 ps of flat (runs/views_attempts.rst).
-- Abutment: pin match, the seam in the GDS and the pair timing; the GDS now
-  draws the port shapes on the metal, which R2's did not.
+- Hold buffers by cause: 1,464 (1,209 at 1.0) against 9,161 in R2, after the
+  scan chains were stitched again in clock leaf order, the hold margin was
+  set to the chip's 10 ps plus 1 ps and the HB delay cells were freed for
+  hold repair (runs/r3_closure.rst); the 255 added at 1.1 are the last
+  repair's margin of 13 ps.
+- Clock tree: about 286 ps of insertion at SS against 339.1 ps in R2, with
+  SLVT buffers, the clock gates beside their branch roots and no padding past
+  the slowest branch.
+- Liberty views: early and late views per corner, and the pair's boundary
+  hold with the views within 10 ps of flat (runs/views_attempts.rst).
+- Abutment: pin match, the seam in the GDS and the pair timing.
 - Hand-off: `make views` with early and late Liberty, both netlists, SPEF,
   the integration SDC, the scan chain list and a manifest (doc/release.rst,
   doc/integration.rst). The chain of six instances runs in CI.
 
-Open at 1.0:
+Open at 1.1:
 
-- Hold at FF is +9.7 ps, 0.3 ps short of the +10 ps that the block was to
-  keep for the chip's flat timing.
-- The stream input registers are clocked 53 ps ahead of the mean of the port
-  registers at SS, more than planned, and are listed in the sign-off
-  configuration as clocked apart for pin timing. Skew over every sink is
-  71.1 ps of the 80 ps allowed.
+- The stream input registers are clocked about 53 ps ahead of the mean of
+  the port registers at SS, more than planned, and are listed in the sign-off
+  configuration as clocked apart for pin timing. Setting their lead on
+  extracted parasitics needs the clock tree stage and everything after it
+  run again; it was not run.
 - The weaknesses of section 9 of the integration notes, among them a static
   IR analysis only, a DRC deck run on 68 of 338 windows and LVS by tracing.
 
@@ -106,20 +118,22 @@ it must reject, and `make views-manifest`, which lists every file of the views
 folder with its checksum. `make signoff SIGNOFF_FLAGS="--record --release"
 VIEWS_RUN=name` judges under the release bars, writes runs/signoff.csv and
 names the run in the manifest. From a clean checkout the flow takes about
-2 h 30 min at 8 threads, most of it in the detailed routes of the route and
-ECO stages. Other targets are `make cases`, `make bench`, `make chain`,
-`make synth`, `make place`, `make cts`, `make route`, `make eco`, `make gds`
+3 h at 8 threads, most of it in the detailed routes of the route stage, the
+ECO round and the last hold repair. Other targets are `make cases`, `make bench`, `make chain`,
+`make synth`, `make place`, `make cts`, `make route`, `make eco` (the ECO round
+and the last hold repair), `make gds`
 and `make buffer-report`. Build products go to `build/`.
 
 Own checks stand in where the command does not measure a target: clock
 insertion and skew over every sink (scripts/clock_tree_check.tcl), the SLVT
 share, the east and west pin match on the LEF, the seam of two abutted
 instances in the GDS, the Liberty views against the routed macro, two abutted
-instances timed flat and with the views, the four-state simulation, the scan
-shift simulation and the chain of six instances. The pin match, the seam
+instances timed flat and with the views, one instance timed with the
+integration SDC, the four-state simulation, the scan shift simulation and the
+chain of six instances. The pin match, the seam
 check and the pair timing together show that instances abut: pins meet on the
 LEF and on the mask, the supply straps join, and the stream paths across the
-seam meet setup and hold at SS and FF both flat and with the views.
+seam meet setup and hold at SS, TT and FF both flat and with the views.
 
 ## Layout of the repository
 
