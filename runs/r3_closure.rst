@@ -136,8 +136,10 @@ from the input register front_depth[1] to the SI pin of pack_guide[4],
 hold with an 11 ps margin and then routed every signal net again, which moved
 that path by about 15 ps. The ECO stage now ends with a last hold repair
 (flow/scripts/hold_fix.tcl): the endpoints under the margin get their delay
-and only the nets whose pins change are routed again, so every other wire
-keeps its parasitics. On R3's database it found 16 endpoints under 11 ps and
+and the data nets are routed again, while the clock nets keep their wires, so
+the clock arrivals stay as the repair saw them (commit 6bd370e; the version of
+9249ccb, which routed only the nets whose pins changed, stopped on DRT-1231,
+*Release 1.0*). On R3's database it found 16 endpoints under 11 ps and
 inserted 13 delay cells on 28 nets.
 
 4. Figures
