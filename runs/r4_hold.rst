@@ -62,7 +62,9 @@ All at 8 threads, in a clean clone of the repository with an empty HOME.
                             netlists, SPEF
    =============  ========  ================================================  ========
 
-The ECO round of R4 gave R3's flow figures again (+33.7 ps setup at SS,
+A clean clone of commit b17af88 with an empty build folder rebuilt R3's
+5_route.odb, identical byte for byte, from synthesis (*Release 1.1*). The
+ECO round of R4 gave R3's flow figures again (+33.7 ps setup at SS,
 -4.9 ps hold at FF), as the stages repeat exactly at a fixed thread count. A
 trial of the last hold repair at 6 threads on a copy of the same 6_eco.odb
 wrote a 6_final.odb identical byte for byte to that of the 8-thread run.

@@ -102,9 +102,14 @@ r4_route.png and the picture coloured by unit in r4_units.png.
 4. Not run
 ==========
 
-The clock tree stage and the stages before the ECO round were not run again
-for this release; their databases are those of R3, built at commit f7bfb5b
-from a clean checkout (*Release 1.0*). The trial that shifted the east clock
+The release clone did not run the stages before the ECO round; their
+databases are those of R3, built at commit f7bfb5b from a clean checkout
+(*Release 1.0*). A separate clean clone of commit b17af88, at another path,
+with an empty build folder and an empty HOME, then ran ``make route
+NUM_CORES=8`` in 3,408 s (clock tree 380 s, route 2,637 s): its 2_4_scan.odb,
+3_place.odb, 4_cts.odb, 4_scan_chains.txt, 5_1_grt.odb and 5_route.odb are
+identical byte for byte to R3's, and its 1_synth.v differs only in the source
+paths of its attributes. The trial that shifted the east clock
 of the pair by its allowed offset was run on the R2 pair only. CI was
 rehearsed through .ci/run on a clean clone with an empty HOME at commit
 33152a5, alongside step 4: exit 0 in 745 s at 8 threads. Later commits of
