@@ -47,28 +47,7 @@ esac
 # Cell models
 # ============================================================================
 
-# Yosys models every Liberty cell that has a function. The clock gate has none
-# and is taken from tb/cells. Cells with supply pins only (TAPCELL, FILLER,
-# DECAP) are left unconnected by the netlist and get empty modules.
-nldm=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-libraries=()
-for flavour in LVT SLVT; do
-  for family in AO INVBUF OA SIMPLE SEQ; do
-    libraries+=("$nldm"/asap7sc7p5t_${family}_${flavour}_SS_nldm_2*.lib*)
-  done
-done
-for library in "${libraries[@]}"; do
-  [ -f "$library" ] || fail "missing Liberty file $library"
-done
-
-yosys -q -l "$work/cells.log" -p "
-  $(printf 'read_liberty -ignore_miss_func %s\n' "${libraries[@]}")
-  write_verilog -noattr $work/cells.v
-" || fail "Yosys could not build the cell models, see $work/cells.log"
-
-awk '/\(\);$/ { print $1 }' "$netlist" | sort -u | while read -r cell; do
-  grep -q "^module $cell(" "$work/cells.v" || printf 'module %s;\nendmodule\n' "$cell"
-done > "$work/stubs.v"
+scripts/cell_models.sh "$netlist" "$work" || fail "no cell models for $netlist"
 
 # ============================================================================
 # Flip-flops against the chain list
