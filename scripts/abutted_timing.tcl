@@ -11,9 +11,11 @@
 # the clock at its registers.
 #
 # The outer ports take the 350 ps budgets from the mean register clock
-# arrival, which the flat run measures and the view run reads back. The view
-# run also fails when the worst setup or hold slack of the boundary paths is
-# more than 10 ps away from the flat run's.
+# arrival, which the flat run measures and the view run reads back. The paths
+# are grouped by port class: the boundary from u_west/out_* to u_east/in_*,
+# the outer stream ports, rst_n, scan_en and the scan chain ends of both
+# instances. The view run also fails when the worst setup or hold slack of a
+# class is more than 10 ps away from the flat run's.
 
 source [file join [file dirname [info script]] .. flow scripts settings.tcl]
 
@@ -115,6 +117,9 @@ set_driving_cell -lib_cell $::port_driver -pin Y [get_ports {in_* rst_n scan_en 
 if {$side eq "flat"} {
   set latency [mean_clock_arrival clk]
 } else {
+  if {![file readable $result_file]} {
+    error "abutted_timing: no flat figures in $result_file, run the flat side first"
+  }
   set channel [open $result_file]
   lassign [read $channel] latency flat_figures
   close $channel
@@ -136,57 +141,95 @@ set_output_delay [expr {-$latency}]                -min -clock clk $outputs
 # Slack
 # ============================================================================
 
+# Worst slack and its endpoint among the paths that args select
 proc worst_path {side args} {
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] 0]
+  if {$path eq ""} {
+    error "abutted_timing: no $side path [string trim $args]"
+  }
   return [list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
 }
 
-set boundary [get_pins u_west/out_*]
+# class       paths
+set classes [list \
+  boundary     [list -through [get_pins u_west/out_*]] \
+  "stream in"  [list -from [get_ports in_*]] \
+  "stream out" [list -to [get_ports out_*]] \
+  rst_n        [list -from [get_ports rst_n]] \
+  scan_en      [list -from [get_ports scan_en]] \
+  scan_in      [list -from [get_ports scan_in*]] \
+  scan_out     [list -to [get_ports scan_out*]] \
+  overall      {}]
+
 set figures {}
-foreach {group through} [list boundary $boundary overall {}] {
+dict for {class selection} $classes {
   foreach side_name {max min} {
-    set options [expr {[llength $through] ? [list -through $through] : {}}]
-    dict set figures $group $side_name [worst_path $side_name {*}$options]
+    dict set figures $class $side_name [worst_path $side_name {*}$selection]
+  }
+}
+
+# Only the flat run times the paths inside the instances, so the overall row
+# is judged for negative slack alone
+if {$side eq "model"} {
+  foreach class [dict keys $classes] {
+    if {$class ne "overall" && ![dict exists $flat_figures $class]} {
+      error "abutted_timing: $result_file holds no $class figures, run the flat side again"
+    }
   }
 }
 
 puts [format "\n%s, %s, mean register clock arrival %.1f ps\n" $corner \
   [expr {$side eq "flat" ? "flat netlists" : "Liberty views"}] $latency]
-puts [format "%-10s %10s %10s  %s" Paths "Setup WNS" "Hold WNS" "Worst setup and hold endpoints"]
-set negative 0
-dict for {group values} $figures {
+if {$side eq "flat"} {
+  puts [format "%-11s %9s %9s  %s" Class Setup Hold "Worst setup and hold endpoints"]
+} else {
+  puts [format "%-11s %9s %9s %9s %9s %9s %9s  %s" Class Setup Flat Difference Hold Flat Difference \
+    "Worst setup and hold endpoints"]
+}
+
+set negative {}
+set misses   {}
+dict for {class values} $figures {
   lassign [dict get $values max] setup setup_end
   lassign [dict get $values min] hold hold_end
-  puts [format "%-10s %10.1f %10.1f  %s  %s" $group $setup $hold $setup_end $hold_end]
   if {$setup < 0 || $hold < 0} {
-    incr negative
+    lappend negative $class
   }
+  if {$side eq "flat"} {
+    puts [format "%-11s %9.1f %9.1f  %s  %s" $class $setup $hold $setup_end $hold_end]
+    continue
+  }
+  if {$class eq "overall"} {
+    puts [format "%-11s %9.1f %9s %9s %9.1f %9s %9s  %s  %s" $class $setup - - $hold - - $setup_end $hold_end]
+    continue
+  }
+  set flat_setup [lindex [dict get $flat_figures $class max] 0]
+  set flat_hold  [lindex [dict get $flat_figures $class min] 0]
+  set setup_difference [expr {$setup - $flat_setup}]
+  set hold_difference  [expr {$hold - $flat_hold}]
+  set verdict ""
+  if {abs($setup_difference) > $tolerance || abs($hold_difference) > $tolerance} {
+    lappend misses $class
+    set verdict "MISS  "
+  }
+  puts [format "%-11s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f  %s%s  %s" $class \
+    $setup $flat_setup $setup_difference $hold $flat_hold $hold_difference $verdict $setup_end $hold_end]
 }
 
 if {$side eq "flat"} {
   set channel [open $result_file w]
   puts $channel [list $latency $figures]
   close $channel
-} else {
-  lassign [dict get $flat_figures boundary max] flat_setup
-  lassign [dict get $flat_figures boundary min] flat_hold
-  set setup_difference [expr {[lindex [dict get $figures boundary max] 0] - $flat_setup}]
-  set hold_difference  [expr {[lindex [dict get $figures boundary min] 0] - $flat_hold}]
-  puts [format "%-10s %10.1f %10.1f  views against flat" "difference" \
-    $setup_difference $hold_difference]
 }
 
 puts ""
-set status 0
-if {$negative} {
-  puts "abutted_timing: negative slack at $corner"
-  set status 1
+if {[llength $negative]} {
+  puts "abutted_timing: negative slack at $corner ([join $negative {, }])"
 }
-if {$side eq "model" && (abs($setup_difference) > $tolerance || abs($hold_difference) > $tolerance)} {
-  puts "abutted_timing: the boundary with views differs from flat by more than $tolerance ps at $corner"
-  set status 1
+if {[llength $misses]} {
+  puts "abutted_timing: with views, [join $misses {, }] differ from flat by more than $tolerance ps at $corner"
 }
-if {$status} {
+if {[llength $negative] || [llength $misses]} {
   exit 1
 }
-puts "abutted_timing: no negative slack at $corner[expr {$side eq "model" ? ", boundary within $tolerance ps of flat" : ""}]"
+puts "abutted_timing: no negative slack at $corner[expr {$side eq "model" ? ", every class within $tolerance ps of flat" : ""}]"

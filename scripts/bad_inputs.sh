@@ -167,41 +167,61 @@ sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' "$views/kortrijk_spn.v" > "$work/all_slvt.
 expect_failure slvt_share python3 scripts/slvt_share.py "$work/all_slvt.v"
 
 # ============================================================================
-# Views and abutment: FF views with constraints moved
+# Views and abutment: constraint tables flattened to the ideal ramp
 # ============================================================================
 
-# shift_constraints IN OUT TYPE PS adds PS to every constraint table of the
-# timing type TYPE on the stream inputs
-shift_constraints() {
-  python3 - "$@" <<'EOF'
-import re, sys
-source, target, kind, offset = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
-text = open(source).read()
-group = re.compile(r'(timing_type : ' + kind + r';\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)("\);\s*\}\s*'
-                   r'fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)(")')
-def shift(match):
-    return (match.group(1) + f"{float(match.group(2)) + offset:.5f}" + match.group(3)
-            + f"{float(match.group(4)) + offset:.5f}" + match.group(5))
-text, count = group.subn(shift, text)
-if count == 0:
-    sys.exit(f"no {kind} constraint in {source}")
-open(target, "w").write(text)
-EOF
+# Every setup and hold table of the early and late views is replaced by its
+# value at index 0,0, as a view written for an ideal input ramp would hold.
+# The views check takes the FF views. The abutment check takes the SS views,
+# because at FF the pair's slews move no class by more than 10 ps.
+flatten_views() {
+  local corner=$1
+  local analysis
+  for analysis in early late; do
+    python3 scripts/flatten_constraints.py "$views/kortrijk_spn_${corner}_$analysis.lib" \
+      "$work/flat_${corner}_$analysis.lib" >> "$work/flatten.log" || return 1
+  done
 }
 
-# Setup comes from the late view and hold from the early view
-if shift_constraints "$views/kortrijk_spn_ff_late.lib" "$work/setup_30ps.lib" setup_rising 30; then
-  expect_failure views_check env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY_LATE="$(realpath "$work/setup_30ps.lib")" \
+if flatten_views ff; then
+  expect_failure views_check env CHECK_CORNER=ff CHECK_SIDE=model \
+    CHECK_LIBERTY_EARLY="$(realpath "$work/flat_ff_early.lib")" CHECK_LIBERTY_LATE="$(realpath "$work/flat_ff_late.lib")" \
     "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/views_check.tcl
 else
   cannot views_check
 fi
 
-if shift_constraints "$views/kortrijk_spn_ff_early.lib" "$work/hold_300ps.lib" hold_rising 300; then
-  expect_failure abutted_timing env CHECK_CORNER=ff CHECK_SIDE=model CHECK_LIBERTY_EARLY="$(realpath "$work/hold_300ps.lib")" \
+if [ -s "$views/checks/abutted_ss.flat" ] && flatten_views ss; then
+  expect_failure abutted_timing env CHECK_CORNER=ss CHECK_SIDE=model \
+    CHECK_LIBERTY_EARLY="$(realpath "$work/flat_ss_early.lib")" CHECK_LIBERTY_LATE="$(realpath "$work/flat_ss_late.lib")" \
     "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/abutted_timing.tcl
 else
   cannot abutted_timing
+fi
+
+# ============================================================================
+# Power in the views: the clk internal power of the FF late view halved
+# ============================================================================
+
+python3 - "$views/kortrijk_spn_ff_late.lib" "$work/clk_power_halved.lib" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = re.search(r'\n    pin\("clk"\) \{\n.*?\n    \}\n', text, re.S)
+if not pin:
+    sys.exit("no clk pin group")
+halved, count = re.subn(r'((?:rise|fall)_power\(scalar\) \{\s*values\(")([-+.\deE]+)(")',
+                        lambda match: match.group(1) + f"{float(match.group(2)) / 2:.3f}" + match.group(3),
+                        pin.group(0))
+if count != 2:
+    sys.exit(f"{count} power tables on the clk pin, where 2 are expected")
+open(sys.argv[2], "w").write(text[:pin.start()] + halved + text[pin.end():])
+EOF
+if [ $? -eq 0 ] && [ -s "$views/power/kortrijk_spn_ff.power" ]; then
+  expect_failure views_power_check env CHECK_CORNER=ff CHECK_ANALYSIS=late \
+    CHECK_LIBERTY="$(realpath "$work/clk_power_halved.lib")" \
+    "${flow_env[@]}" sta -no_init -no_splash -threads 4 -exit scripts/views_power_check.tcl
+else
+  cannot views_power_check
 fi
 
 # ============================================================================
@@ -291,7 +311,7 @@ cp -as "$(realpath "$views")" "$no_lef" &&
   cp flow/constraints/integration.sdc "$no_lef/kortrijk_spn_integration.sdc"
 if [ $? -eq 0 ]; then
   expect_failure views_manifest python3 scripts/views_manifest.py "$no_lef" \
-    --database "$flow/6_final.odb" --run bad_input
+    --database "$flow/6_final.odb" --run bad_input --source bad_input
 else
   cannot views_manifest
 fi

@@ -70,3 +70,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the layout flow after global placement"
+
+# ============================================================================
+# Committed hand-off views
+# ============================================================================
+
+# The committed text views equal those that make views has just built
+[[rebuilt]]
+committed = "views/kortrijk_spn.lef"
+built     = "build/views/kortrijk_spn.lef"
+
+[[rebuilt]]
+committed = "views/kortrijk_spn_*.lib"
+built     = "build/views/kortrijk_spn_*.lib"
