@@ -6,11 +6,15 @@ Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
 port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. Release 1.1 is run R4, the flow of commit
-4247913 on the routed database of run R3, recorded in *Release 1.1* and *R4:
-last hold repair with a margin for the reroute*; R3 is recorded in *R3: hold
-repair by cause and a shallower clock tree*. Figures marked R2 come from the
-earlier run of commit 2ee9bab and were not measured again.
+below names the run that gave it. Release 1.2 is run R5, which keeps the
+routed database of release 1.1 (run R4) unchanged and writes its views again,
+with tables over slew and load and with area and power, recorded in *Release
+1.2*. Its sign-off run R5r gave the figures of R4r again, so figures of the
+layout marked R4r stand for both releases. Release 1.1 is recorded in
+*Release 1.1* and *R4: last hold repair with a margin for the reroute*; R3 is
+recorded in *R3: hold repair by cause and a shallower clock tree*. Figures
+marked R2 come from the earlier run of commit 2ee9bab and were not measured
+again.
 
 1. Placement
 ============
@@ -84,11 +88,15 @@ reaches every register and SRAM clock pin of the instance.
 
 The chip's clock tree ends at the six clk pins and must balance against the
 insertion delay inside the block. The table gives the block's clock arrival
-at its registers in release 1.1. The Liberty views give the same tree as the
-min_clock_tree_path and max_clock_tree_path arcs of clk, which a clock tree
-tool can take as the pin's insertion delay.
+at its registers in releases 1.1 and 1.2. The Liberty views give the same
+tree as the min_clock_tree_path and max_clock_tree_path arcs of clk, which a
+clock tree tool can take as the pin's insertion delay. At release 1.2 these
+arcs are tables over the transition at clk: each entry is the ideal-ramp
+figure below, moved by the change of the mean register arrival with that
+transition (+31.6 ps at 320 ps at SS), because a slower clk edge delays only
+the root of the tree.
 
-.. table:: Clock arrival inside one instance, release 1.1
+.. table:: Clock arrival inside one instance, releases 1.1 and 1.2
 
    ======  ==================  ==================  =========================
    Corner  Mean at registers,  Mean at registers,  clk arcs of the late
@@ -122,7 +130,7 @@ instances allow, taken from their slack with no offset. The offset is the
 arrival at the east instance's clk pin less the arrival at the west
 instance's.
 
-.. table:: Allowed clock offset between neighbours, release 1.1
+.. table:: Allowed clock offset between neighbours, releases 1.1 and 1.2
 
    ==========================  ===========  ====================================
    Offset                      Limit        Set by
@@ -138,7 +146,10 @@ and FF. At TT its boundary paths allow +82.4 ps (hold) and -645.9 ps
 (setup), inside the limits above. On the R2 pair, timing it with the east clock shifted by the limits of
 that run left +0.6 ps of hold and +0.2 ps of setup, which shows that the
 slack moves one for one with the offset. That trial was not repeated on the
-release views. The limits already hold the block's
+release views. Timed with the Liberty views instead, every port class of the
+pair (boundary, outer stream inputs and outputs, rst_n, scan_en, scan_in and
+scan_out) reads within 2.4 ps of flat in setup and hold at SS, TT and FF
+(``make check-abutment``, run R5r). The limits already hold the block's
 clock uncertainty (30 ps setup, 10 ps hold) and its 5% on-chip variation, but
 not the chip's own uncertainty or the variation on its clock wires, which the
 chip must subtract from them. A
@@ -228,11 +239,47 @@ configuration adds the specification's 4 mW for each SRAM, 16.0 mW in all. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The supply current at 0.70 V is 82.5 mA per instance and 495 mA for six.
 
-The Liberty views carry no power data, so a power tool that reads them alone
-sees none for the macro. The chip takes the figures above, or runs its own
-analysis on the netlist and SPEF.
+5.2 Power in the Liberty views
+------------------------------
 
-5.2 Static IR drop
+Each Liberty view carries the block's power at its corner, so that a power
+tool that reads the views counts the macro. The leakage of the standard cells
+is the cell's leakage, and the dynamic power of the workload is an internal
+power on clk, half of one cycle's energy on each clock edge. The view
+therefore gives the workload's dynamic power at 1.0 GHz and scales it with
+the chip's clock frequency. Activity that the chip sets on the data pins does
+not change it. The cell area of every view is the die, 33,592.3 um2.
+
+The figures come from the project's own analysis (flow/scripts/views_power.tcl,
+run R5v). It times the hand-off netlist with the SPEF of each corner, in func
+at 1.0 GHz, with the activity of the workload run simulated on that netlist
+(scripts/workload_activity.sh, Verilator, no cell delays), which reaches
+97.9% of the pins. Each SRAM is counted at the specification's 4 mW alone, in
+place of the power that its Liberty gives, so the chip counts the Liberty
+views alone and adds nothing for the SRAMs. The sign-off figures of section
+5.1 count the SRAM's Liberty plus the 4 mW, which is why the TT total of the
+views is 11.9 mW below them. The figures are given below.
+
+.. table:: Power in the Liberty views, release 1.2 (R5v)
+
+   ======  ==========  ==========  =========  =======  ========  ================
+   Corner  Internal    Switching   Leakage    SRAMs    Total     clk energy
+                                                                 per edge
+   ======  ==========  ==========  =========  =======  ========  ================
+   SS      18.17 mW    6.80 mW     0.672 mW   16.0 mW  41.64 mW  20,485 fJ
+   TT      20.90 mW    8.81 mW     0.095 mW   16.0 mW  45.81 mW  22,855 fJ
+   FF      28.41 mW    11.44 mW    0.059 mW   16.0 mW  55.92 mW  27,929 fJ
+   ======  ==========  ==========  =========  =======  ========  ================
+
+The first three columns are the standard cells. ``make check-power`` (run
+R5r) reads each of the six views back in OpenSTA as one instance clocked at
+1.0 GHz, and finds its total and leakage within 0.01% of the analysis and its
+area equal to the die. The analysis leaves out the switching of the nets that
+the SRAMs drive (0.48, 0.60 and 0.72 mW at SS, TT and FF), because OpenSTA
+carries no activity out of a macro without a sequential model, and the glitch
+power that a simulation without cell delays cannot show.
+
+5.3 Static IR drop
 ------------------
 
 The specification allows a static drop of 2% on each rail at the workload's
@@ -322,14 +369,14 @@ read as it is at the chip's top level.
 
 One instance timed in OpenSTA with the file, the netlist and the SPEF of the
 release views gives the slack below (``make check-integration``, an own check
-of ``make signoff``, run R4r), so the block meets every budget of the file.
+of ``make signoff``, runs R4r and R5r), so the block meets every budget of the file.
 The worst hold path at FF is that of its sign-off run (+11.4 ps, sequencer
 beat_valid to weighted sum stage_valid[0]). On the R2 views, port paths read
 up to 29.4 ps away from the flow's own constraints, which count the budgets
 from the derated clock at one register near the mean arrival rather than from
 the mean itself; that comparison was not repeated.
 
-.. table:: One instance timed with the integration SDC, release 1.1 (R4r)
+.. table:: One instance timed with the integration SDC, releases 1.1 and 1.2 (R4r, R5r)
 
    ======  ==========  =========  ==========  =========
    Corner  func setup  func hold  shift       shift
@@ -343,22 +390,66 @@ the mean itself; that comparison was not repeated.
 In shift, OpenSTA reported 12,420 unconstrained endpoints with this file on
 the R2 views, as with the flow's shift constraints, because scan_en at 1 disables the checks
 at the D pins of the scan flip-flops. The file loads without a warning
-against the netlist at every corner in both modes (logs of run R4r); it
+against the netlist at every corner in both modes (logs of runs R4r and R5r); it
 loaded without one against the SS Liberty view of R2.
 
 6.3 Liberty views at the boundary
 ---------------------------------
 
 Each corner has two Liberty views, an early one for ``read_liberty -min`` and
-a late one for ``read_liberty -max``. Their delay arcs carry no on-chip
-variation, so the chip's own 5% early and late derates act on them as on its
-cells. Their setup and hold arcs are measured on the block with its own
-derates (5%, 10% on the SRAMs) and carry that variation already. A chip that
-uses other derates needs the views written again with them. The views take an
-ideal input slew, which reads the pair's scan_en setup at SS about 19 ps
-better than flat. The port budgets count from the mean register clock
-arrival, which a Liberty view cannot express, so the chip adds the insertion
-delay itself as the integration SDC does.
+a late one for ``read_liberty -max``. Every arc is a table measured on the
+routed macro with its extracted parasitics. Setup and hold are tables over the
+transition at clk and the transition at the pin. Clock-to-output, and the
+scan_en to scan_out arcs of the chain ends, are tables over the transition at
+clk (or scan_en) and the load on the pin. The index points are given below.
+
+.. table:: Index points of the Liberty tables
+
+   ==================================  ======================================================
+   Index                               Points
+   ==================================  ======================================================
+   Transition at clk and at an input   0, 5, 10, 20, 40, 80, 160, 320 ps
+   Load on an output                   0, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08, 92.16 fF
+   ==================================  ======================================================
+
+The transitions reach from an ideal ramp past the fastest abutted output
+(3.9 ps at FF) to the kit's 320 ps limit. The loads cover the pair's partner
+nets (0.58 to 11.5 fF) and the integration SDC's 5 fF and 10 fF. The timing
+model's own tables started at 1.44 fF, above the pair's lightest partner
+nets, so the tables gained a point at 0 fF. Each output table holds the
+output's own wire inside the macro, so the output pins carry no capacitance
+of their own.
+
+The setup and hold tables are measured with the block's own derates (5%, 10%
+on the SRAMs) and carry that variation already. The delay tables carry no
+on-chip variation, so the chip's own 5% early and late derates act on them as
+on its cells. A chip that uses other derates needs the views written again
+with them. The port budgets count from the mean register clock arrival, which
+a Liberty view cannot express, so the chip adds the insertion delay itself as
+the integration SDC does.
+
+The views were compared with the flat macro (netlist and SPEF) under four
+port conditions, each applied alike to both (``make check-liberty``, run R5r).
+The table gives the largest difference over every port and every figure
+(setup, hold, early and late clock-to-output) of each condition.
+
+.. table:: Liberty views against the routed macro, release 1.2 (R5r)
+
+   ===============  ================================================  ======  ======  ======
+   Condition        Inputs and clk, outputs                           SS      TT      FF
+   ===============  ================================================  ======  ======  ======
+   Ideal ramp       0 ps on every input and clk, no load              0.0 ps  0.0 ps  0.0 ps
+   Abutted pair     Partner output's slew (3.9 to 77.0 ps), ideal     2.8 ps  0.9 ps  0.3 ps
+                    clk, partner input net (0.58 to 11.5 fF)
+   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    2.0 ps  2.5 ps  2.6 ps
+                    (10 fF on scan ports)
+   Slow             300 ps on every input and clk, 80 fF              5.1 ps  5.1 ps  5.0 ps
+   ===============  ================================================  ======  ======  ======
+
+The release 1.1 views, written at an ideal ramp with scalar setup and hold,
+were within 1.5 ps under the first condition only. Under the others they
+read up to 21.8 ps (pair, rst_n hold at SS), 14.0 ps (integration SDC,
+scan_out early at SS) and 58 ps (slow) away from the macro.
 
 7. Scan
 =======
@@ -391,13 +482,18 @@ A reset is required after shift, because shift rewrites every flip-flop.
 ========
 
 ``make views`` writes the views into build/views from the final database, and
-``make views-sdc`` adds the integration SDC. ``make views-manifest
-VIEWS_RUN=name`` then writes MANIFEST.txt with the size and SHA-256 of every
-file, the commit of the checkout and whether it was clean, the database and
-the run name. It fails when an expected view is missing or empty, and when the
-insertion delays of the integration SDC are not those of the views. The corners
-are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each file of
-the folder and its use are given below, a row each.
+``make views-sdc`` adds the integration SDC. Each view carries on its first
+line the last commit of the RTL, design and flow sources and the run name
+(VIEWS_RUN). ``make views-manifest`` then writes MANIFEST.txt with the size
+and SHA-256 of every view, the commits of the sources and of the checkout, the
+database and the run name. It fails when an expected view is missing or empty,
+when a file that is no view stands among them, and when the insertion delays
+of the integration SDC are not those of the views. ``make views-commit``
+copies the text views and the manifest into the repository's views folder,
+which the sign-off run compares with the views it has just built. The GDS,
+the netlists and the SPEF stay build products, named in the manifest. The
+corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
+file of build/views and its use are given below, a row each.
 
 .. table:: Files of the views folder
 
@@ -407,14 +503,16 @@ the folder and its use are given below, a row each.
    kortrijk_spn.gds                  all     Layout for the chip's GDS merge and DRC
    kortrijk_spn.lef                  all     Abstract for placement and routing, with the
                                              pins, the obstructions and the M9 supply pins
+                                             (committed)
    kortrijk_spn_ss_late.lib          SS      Late analysis (read_liberty -max): setup at
-                                             the chip, and the clock tree arcs
+                                             the chip, and the clock tree arcs (committed)
    kortrijk_spn_ss_early.lib         SS      Early analysis (read_liberty -min): hold and
-                                             early clock-to-output at the chip
-   kortrijk_spn_tt_late.lib          TT      Late analysis at TT
-   kortrijk_spn_tt_early.lib         TT      Early analysis at TT
-   kortrijk_spn_ff_late.lib          FF      Late analysis at FF
+                                             early clock-to-output at the chip (committed)
+   kortrijk_spn_tt_late.lib          TT      Late analysis at TT (committed)
+   kortrijk_spn_tt_early.lib         TT      Early analysis at TT (committed)
+   kortrijk_spn_ff_late.lib          FF      Late analysis at FF (committed)
    kortrijk_spn_ff_early.lib         FF      Early analysis at FF: hold at the chip
+                                             (committed)
    kortrijk_spn.v                    all     Netlist for flat timing with the SPEF and for
                                              gate-level simulation
    kortrijk_spn_pg.v                 all     Netlist with VDD and VSS, for the chip's LVS
@@ -424,32 +522,36 @@ the folder and its use are given below, a row each.
    kortrijk_spn_tt.spef              TT      Parasitics for flat timing at TT
    kortrijk_spn_ff.spef              FF      Parasitics for flat hold timing with the
                                              netlist
-   kortrijk_spn_ss.sdc               SS      Constraints with which the SS view was written
-   kortrijk_spn_tt.sdc               TT      Constraints with which the TT view was written
-   kortrijk_spn_ff.sdc               FF      Constraints with which the FF view was written
    kortrijk_spn_integration.sdc      all     Constraints of one instance by mode and corner
-                                             (section 6.2)
+                                             (section 6.2, committed)
    kortrijk_spn_scan_chains.txt      all     Scan chains with the order and inversion of
-                                             every flip-flop
-   MANIFEST.txt                      all     Sizes, SHA-256, commit, database and run name
-   logs/, checks/                    all     Logs of the views run and results of the
-                                             project's own checks on the views
+                                             every flip-flop (committed)
+   MANIFEST.txt                      all     Sizes, SHA-256, commits, database and run name
+                                             (committed)
+   logs/                             all     Logs of the views run and of the checks on the
+                                             views, the power figures of each corner, and
+                                             the constraints with which each corner's
+                                             Liberty views were written
+   checks/                           all     Figures of the flat runs that the view checks
+                                             compare against
    ================================  ======  ================================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files are one
 extraction and are identical.
 
-The SDC file of each corner is a record of how its Liberty view was written.
-Its port delays count from the clk pin and it holds no mode, so the netlist
-timed with it reads input hold misses (-190.8 ps at FF on scan_en, R2 views).
-The netlist is timed with the integration SDC instead.
+The constraints with which each corner's Liberty views were written
+(logs/kortrijk_spn_CORNER_views_session.sdc) are kept as a record. Their
+first line says so. Their port delays count from the clk pin and they hold
+no mode, so the netlist timed with them reads input hold misses (-190.8 ps at
+FF on scan_en, R2 views). The netlist is timed with the integration SDC
+instead.
 
 9. Known weaknesses
 ===================
 
-The weaknesses known at release 1.1 are listed below with their figures.
+The weaknesses known at release 1.2 are listed below with their figures.
 
-.. table:: Known weaknesses, release 1.1
+.. table:: Known weaknesses, release 1.2
 
    =============================================  ==============================  ====================================
    Weakness                                       Figure                          Effect on the chip
@@ -464,18 +566,20 @@ The weaknesses known at release 1.1 are listed below with their figures.
    Worst slew                                     259.1 ps of 320 ps at FF, an    312.8 ps in R3 at another SE pin;
                                                   SE pin of the sequencer         the scan_en wires decide it
    Allowed clock offset, east instance later      +59.4 ps at FF                  Tight for a clock run west to east
-   Ideal input slew in the Liberty views          Views read the pair's scan_en   Small optimism on input setup
-                                                  setup at SS 16.5 ps better
-                                                  than flat
    Check arcs of the views carry the block's      5%, 10% on the SRAMs            A chip with other derates writes
    own derates                                                                    the views again
-   Corner SDC files count from the clk pin        -190.8 ps hold at FF when the   Use the integration SDC for the
-                                                  netlist is timed with them,     netlist
-                                                  R2 views
-   Liberty views carry no power and a cell area   Area below the die of           Power and area reports that read the
-   below the die                                  33,592.3 um2                    views undercount the macro
+   Power in the views from one workload run       One seed, pipeline busy, no     Idle, bypass and shift power not
+                                                  shift                           in the views
+   Nets driven by the SRAMs carry no activity     0.48 to 0.72 mW left out of     Views' power about 1.3% low
+   in the power analysis                          the views' power
+   Clock tree arcs of the views from the timing   Ideal-ramp figures, moved by    A chip tree balanced to them is off
+   model                                          the change of the mean          by the spread of the sinks' shift
+                                                  register arrival with the clk
+                                                  transition
    SRAM timing from a typical view only           Double derate, 10%              Paths at the SRAMs are estimates
    SRAM power estimated                           11.92 mW Liberty plus 16.0 mW   Power and IR drop are estimates
+                                                  in sign-off, 16.0 mW alone in
+                                                  the views
    Activity without cell delays                   -                               Glitch power is left out
    IR drop static, ideal supplies at M9           1.29% VDD, 1.22% VSS            Dynamic drop not analysed
    DRC deck run on part of the die                68 of 338 windows, and 35,468   The chip's DRC can find markers
@@ -493,4 +597,8 @@ early clock-to-output of the R2 views and their boundary hold optimism, the
 clk pin declared as a signal in the abstract and the scan chain list missing
 from the views folder are closed in release 1.0 (*Release 1.0*). The hold
 margin under +10 ps at FF and the pair untimed at TT are closed in release 1.1
-(*Release 1.1*).
+(*Release 1.1*). The ideal input slew of the Liberty views, which read the
+pair's scan_en setup at SS 16.5 ps better than flat, the views' missing power
+and their area below the die, and the per-corner SDC files at the top of the
+views folder, which read -190.8 ps of hold at FF with the netlist, are closed
+in release 1.2 (*Release 1.2*).

@@ -3,19 +3,22 @@ Kortrijk-SPN release
 ===========================================
 
 Kortrijk-SPN is released to the chip as one folder of views, build/views,
-written from the routed and signed-off database of the block. The chip places
-the macro six times in an abutted row, as described in the document
-*Kortrijk-SPN integration notes*. Release 1.1 is run R4, built from a clean
-checkout with the flow of commit 4247913 on the routed database of run R3,
-signed off at commit 33152a5 and recorded in *Release 1.1*. Release 1.0 (run
-R3) is recorded in *Release 1.0*.
+written from the routed and signed-off database of the block. The text views
+of the release are also committed in the repository's views folder. The chip
+places the macro six times in an abutted row, as described in the document
+*Kortrijk-SPN integration notes*. Release 1.2 is run R5: the routed database
+of release 1.1, unchanged, with its views written again by the flow of commit
+045bf9c, signed off at commit ee4a20e and recorded in *Release 1.2*.
+Release 1.1 (run R4) and release 1.0 (run R3) are recorded in *Release 1.1*
+and *Release 1.0*.
 
 1. Deliverables
 ===============
 
 The folder holds the files below. Each is written by the make target in the
 last column, and the integration notes give the corner and the analysis that
-each file serves (section 8).
+each file serves (section 8). Every text view names on its first line the
+last commit of its sources and the run that wrote it.
 
 .. table:: Files of the views folder
 
@@ -40,31 +43,40 @@ each file serves (section 8).
    kortrijk_spn_ss.spef              Parasitics for flat timing at SS                   views
    kortrijk_spn_tt.spef              Parasitics for flat timing at TT                   views
    kortrijk_spn_ff.spef              Parasitics for flat timing at FF                   views
-   kortrijk_spn_ss.sdc               Constraints with which the SS view was written     views
-   kortrijk_spn_tt.sdc               Constraints with which the TT view was written     views
-   kortrijk_spn_ff.sdc               Constraints with which the FF view was written     views
    kortrijk_spn_integration.sdc      Constraints of one instance in the chip, by mode   views-sdc
                                      (func, shift) and corner, in ps and fF
    kortrijk_spn_scan_chains.txt      Scan chains, order and inversion of every          views
                                      flip-flop
-   MANIFEST.txt                      Size and SHA-256 of every file, commit and state   views-manifest
-                                     of the checkout, database and run name
+   MANIFEST.txt                      Size and SHA-256 of every view, commits of the     views-manifest
+                                     sources and of the checkout, database and run
+                                     name
    logs/                             Logs of the views run and of the checks on the     views,
-                                     views                                              check-views
+                                     views, and the constraints with which each         check-views
+                                     corner's Liberty views were written (a record,
+                                     not for timing)
+   power/                            Workload activity and power figures of each        views
+                                     corner
    checks/                           Figures of the flat runs that the view checks      check-views
                                      compare against
    ================================  =================================================  ================
 
 The three SPEF files are one extraction, because ASAP7 has one
 set of extraction rules. The integration SDC is kept in the repository as
-flow/constraints/integration.sdc, and the folder holds a copy.
+flow/constraints/integration.sdc, and the folder holds a copy with the source
+line. ``make views-commit`` copies the LEF, the six Liberty files, the
+integration SDC, the scan chain list and the manifest into the repository's
+views folder. The whole sign-off run compares the committed LEF and Liberty
+files with those that make views has just built ([[rebuilt]] in the sign-off
+configuration). The GDS, the netlists and the SPEF are build products, named
+with their checksums in the manifest.
 
 2. Make targets
 ===============
 
-A release folder is made by ``make signoff`` followed by ``make views-sdc``
-and ``make views-manifest``. The manifest is written last, because the checks
-on the views write into logs/ and checks/. The targets are listed below.
+A release folder is made by ``make signoff``, which also writes the manifest,
+and ``make views-commit`` then copies the text views into the repository. The
+manifest lists only the views, so the checks that write into logs/ and
+checks/ leave it unchanged. The targets are listed below.
 
 .. table:: Make targets of the release
 
@@ -79,14 +91,17 @@ on the views write into logs/ and checks/. The targets are listed below.
                                      the Liberty views against the macro, two abutted
                                      instances and one instance with the integration SDC
    ``make views-sdc``                The integration SDC copied into the folder
-   ``make views-manifest``           MANIFEST.txt, named by VIEWS_RUN (default unnamed),
-                                     for example ``make views-manifest VIEWS_RUN=release-1.1``
+   ``make views-manifest``           MANIFEST.txt, named by VIEWS_RUN (default
+                                     release-1.2, the release whose views are committed)
+   ``make views-commit``             The text views and the manifest copied into the
+                                     repository's views folder
    ================================  ==========================================================
 
 ``make views-manifest`` fails, and writes no manifest, when the GDS, the LEF,
-a Liberty file of any corner, either netlist, the SPEF of any corner or the
-integration SDC is missing or empty, when the folder's integration SDC differs
-from the repository's, when the insertion delays of the integration SDC differ
+an early or late Liberty file of any corner, either netlist, the SPEF of any
+corner or the integration SDC is missing or empty, when a file that is no view
+stands among them, when the folder's integration SDC differs from the
+repository's, when the insertion delays of the integration SDC differ
 from the mean register clock arrival that the views' Liberty logs give, or when
 the views come from another database than the one named. ``make
 check-bad-inputs`` gives it a folder without the LEF, which it must reject.
@@ -94,12 +109,12 @@ check-bad-inputs`` gives it a folder without the LEF, which it must reject.
 3. Figures
 ==========
 
-The main figures of the block at release 1.1 are given below, from the
-whole sign-off run of R4 and the own checks of the same make run
-(*Release 1.1*). The integration notes derive the chip's requirements from
-them.
+The main figures of the block at release 1.2 are given below, from the
+whole sign-off run of R5r and the own checks of the same make run
+(*Release 1.2*). The layout figures equal those of release 1.1. The
+integration notes derive the chip's requirements from them.
 
-.. table:: Figures of the block, release 1.1
+.. table:: Figures of the block, release 1.2
 
    ========================================  ==========================================
    Figure                                    Value
@@ -111,18 +126,23 @@ them.
    Clock insertion and skew at SS            286.0 ps and 70.7 ps over every sink
    Allowed clock offset, east instance       +59.4 ps later, 530.2 ps earlier
    Latency                                   1,559 cycles, 9,354 for six
-   Power on the workload, TT                 57.74 mW, 346.4 mW for six
+   Power on the workload, TT (sign-off)      57.74 mW, 346.4 mW for six
+   Power in the Liberty views                41.64, 45.81 and 55.92 mW at SS, TT, FF,
+                                             SRAMs at 4 mW each
    Static IR drop                            1.29% on VDD, 1.22% on VSS, limit 2%
-   Liberty views against the macro           within 2.7 ps at SS, TT and FF
+   Liberty views against the macro           within 5.1 ps at SS, TT and FF, under an
+                                             ideal ramp, the pair's slews and loads,
+                                             the integration SDC and 300 ps with 80 fF
+   Pair with the views against flat          within 2.4 ps, every port class
    Scan chains                               8, of 774, 774 and six times 773
                                              flip-flops
-   Sign-off verdict                          SIGNOFF PASS, 27 checks
+   Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged
    ========================================  ==========================================
 
 4. Open items
 =============
 
-Nothing stands on the pending list of the sign-off at release 1.1. The item
+Nothing stands on the pending list of the sign-off at release 1.2. The item
 below falls short of what was aimed for without breaking a limit, and the
 integration notes list every known weakness with its figure (section 9).
 
@@ -130,5 +150,5 @@ integration notes list every known weakness with its figure (section 9).
   registers at SS, more than the 35 ps set at the clock tree stage, and are
   listed in the sign-off configuration as clocked apart.
 
-The hold margin at FF, +9.7 ps at release 1.0, is +11.4 ps at release 1.1,
-over the +10 ps that the block keeps for the chip.
+The hold margin at FF, +9.7 ps at release 1.0, is +11.4 ps at releases 1.1
+and 1.2, over the +10 ps that the block keeps for the chip.

@@ -149,21 +149,33 @@ The checks have these limits:
 
 ``make check-bad-inputs`` (scripts/bad_inputs.sh, run by ``make signoff``)
 gives each own check one bad input made from the good one and fails unless
-the check rejects it. The 14 cases are: an RTL copy whose out_valid is never
+the check rejects it. The 15 cases are: an RTL copy whose out_valid is never
 reset, and one whose SRAM G1 is clocked on the falling edge (four-state run
 and its SRAM clock checks); one depth bit flipped in the chain run's expected
 output (chain); a final netlist with one chain broken by a scan input tied
 low (scan shift); the placed database, which has no clock tree (insertion and
 skew); a LEF with one east pin moved 36 nm (pin match); a netlist with every
-LVT cell swapped for SLVT (SLVT share); FF views with the input setup or hold
-constraints moved (views check, abutment); the integration SDC with an
-insertion delay of 600 ps in place of its table's (integration timing); a GDS
-with one east pin 0.5 um off, and one with an M8 shape 20 nm from the east
-strap (seam); and a views folder without its abstract LEF (views manifest).
-The cases of the four-state run (out_valid), scan shift, clock tree, pin
-match, SLVT share, views check and abutment were rejected from run R2 on
-(runs/r2_eco.rst), the others from the run that added them, and all 14 in the
-make run of release 1.1 (runs/release-1.1.rst).
+LVT cell swapped for SLVT (SLVT share); FF views, and SS views for the pair,
+whose setup and hold tables are flattened to their value at the ideal ramp
+(views check, abutment); an FF view whose clk internal power is halved (power
+and area of the views); the integration SDC with an insertion delay of 600 ps
+in place of its table's (integration timing); a GDS with one east pin 0.5 um
+off, and one with an M8 shape 20 nm from the east strap (seam); and a views
+folder without its abstract LEF (views manifest). The flattened views are
+rejected by the views check at FF under the 300 ps condition, and by the pair
+at SS, where the release 1.1 views read the pair's scan_en setup 16.6 ps from
+flat; at FF the pair stays within 10 ps with them. The cases of the
+four-state run (out_valid), scan shift, clock tree, pin match and SLVT share
+were rejected from run R2 on (runs/r2_eco.rst), the others from the run that
+added them, and all 15 in the make run of release 1.2 (runs/release-1.2.rst).
+
+The power analysis behind the views (flow/scripts/views_power.tcl) fails when
+the workload's activity reaches fewer than 97% of the netlist's pins, and an
+empty activity file (0.5%) was seen to fail it. The workload simulation on the
+netlist (scripts/workload_activity.sh) fails without the testbench's PASS
+line, and a netlist with out_depth[0] inverted was seen to fail it. Neither
+is among the cases of ``make check-bad-inputs``, because both run inside
+``make views``.
 
 4. Weaknesses
 =============

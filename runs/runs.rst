@@ -28,6 +28,8 @@ produce the figure.
    R4e   4247913   ECO round       +33.7     0       -4.9    0         0    29,659    4,560 um2
    R4f   4247913   Last hold fix   +39.4     0       +11.4   0         0    29,928    4,588 um2
    R4r   33152a5   Release run     +162.4    0       +11.4   -         0    29,928    4,588 um2
+   R5v   045bf9c   Views           -         -       -       -         -    29,928    4,588 um2
+   R5r   ee4a20e   Release run     +162.4    0       +11.4   -         0    29,928    4,588 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -46,6 +48,7 @@ power is the sign-off figure on the workload.
    R3s   1,195         958            284.6          71.1         57.7 mW
    R3r   1,209         958            286.2          71.1         57.7 mW
    R4r   1,464         958            286.0          70.7         57.7 mW
+   R5r   1,464         958            286.0          70.7         57.7 mW
    ====  ============  =============  =============  ===========  ==========
 
 Records:
@@ -65,5 +68,8 @@ Records:
   signoff.csv at commit 62fff85.
 - R4e to R4r: the ECO stage and the last hold repair on R3's routed
   database, in a clean clone, the views and the release run
-  (r4_hold.rst, release-1.1.rst). The release run's figures are in
+  (r4_hold.rst, release-1.1.rst).
+- R5v and R5r: the views of release 1.2, with tables over slew and load,
+  area and power, written on R4's routed database in a clean clone, and the
+  release run (release-1.2.rst). The release run's figures are in
   signoff.csv.
