@@ -10,7 +10,7 @@ PYTHON     ?= python3
 # --record writes the figures of a whole run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases bench function early check-floorplan clock-tree-check check-bad-inputs ci signoff clean
+.PHONY: all cases bench function early check-floorplan clock-tree-check clock-power check-bad-inputs ci signoff clean
 
 all: place
 
@@ -47,6 +47,10 @@ check-floorplan: place
 
 clock-tree-check: eco
 	$(CLOCK_TREE_CHECK)
+
+# Clock network power by level, branch and cell at TT, a report without limit
+clock-power: eco
+	env $(FLOW_ENV) CHECK_DB=$(abspath $(FINAL_ODB)) openroad -no_init -exit scripts/clock_power.tcl
 
 # Each own check once on a bad input, which it must reject
 check-bad-inputs:

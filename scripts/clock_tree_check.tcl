@@ -9,9 +9,15 @@ source [file join [file dirname [info script]] .. flow scripts clock_tree.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_build/6_final.odb"}]
 
-# Limits of the specification, tightened by the environment for a test
-set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
+# The specification allows 350 ps of insertion delay. The block keeps 30 ps
+# of it for the chip's tree, which reaches the six clk pins at slightly
+# different times. The environment tightens the limits for a test.
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 320.0}]
 set skew_limit      [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
+
+# Lead of the stream input registers on the other port registers
+set lead_target    35.0
+set lead_tolerance 10.0
 
 set_thread_count $thread_count
 suppress_message STA 1212
@@ -22,72 +28,10 @@ set_parasitics
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 
-# Extracted parasitics on a routed database, estimates on a placed one
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-# extract_parasitics alone leaves the timer without wires: its result reaches
-# OpenSTA only through a SPEF read back
-if {$routed} {
-  set spef_dir [file join [file dirname $flow_build] scripts clock_tree]
-  file mkdir $spef_dir
-  set spef [file join $spef_dir [file rootname [file tail $database]].spef]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  set source "extracted"
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set source "estimated"
-}
-
-# A driver without parasitics would make the tree look faster than it is.
-# Outputs that drive nothing (the tree's dummy loads, unread SRAM bits) have
-# no wire and are not counted.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation - listed] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation - partial]} {
-  puts "FAIL  the parasitic annotation report was not understood:\n$annotation"
+if {[catch {load_parasitics $database clock_tree} source]} {
+  puts "FAIL  $source"
   exit 1
 }
-set unannotated {}
-set seen 0
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S+)$} $line - name]} {
-    continue
-  }
-  incr seen
-  if {[set pin [get_pins -quiet $name]] ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    puts "FAIL  unannotated driver $name not found in the design"
-    exit 1
-  }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
-                    [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
-    lappend unannotated $name
-  }
-}
-if {$seen != $listed + $partial} {
-  puts "FAIL  the annotation report lists $seen drivers and counts [expr {$listed + $partial}]"
-  exit 1
-}
-if {[llength $unannotated] + $partial > 0} {
-  puts "FAIL  [llength $unannotated] loaded drivers without parasitics, $partial partially annotated:"
-  puts "  [lrange $unannotated 0 9]"
-  exit 1
-}
-puts "Parasitics on every loaded driver ($listed unloaded outputs without a wire)\n"
 
 puts "Clock tree of [file tail $database] at SS, $source parasitics\n"
 lassign [clock_summary] insertion skew
@@ -128,8 +72,27 @@ foreach head $heads {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 puts ""
+
+# ============================================================================
+# Stream input registers
+# ============================================================================
+
+# The input registers are clocked ahead of the other port registers by the
+# specification's lead, so that the neighbour's output may change right
+# after the clock edge
+if {[catch {port_register_lead $arrivals} lead_figures]} {
+  puts "FAIL  $lead_figures"
+  exit 1
+}
+lassign $lead_figures lead reference input_times other_times
+puts [format "Stream input registers  %4d, %6.1f to %6.1f ps" [llength $input_times] \
+  [tcl::mathfunc::min {*}$input_times] [tcl::mathfunc::max {*}$input_times]]
+puts [format "Other port registers    %4d, mean %6.1f ps" [llength $other_times] $reference]
+puts ""
+
 puts [format "Insertion delay  %6.1f ps, limit %6.1f ps" $insertion $insertion_limit]
 puts [format "Skew             %6.1f ps, limit %6.1f ps" $skew $skew_limit]
+puts [format "Input lead       %6.1f ps, target %4.1f +- %4.1f ps" $lead $lead_target $lead_tolerance]
 
 set failed 0
 if {$insertion > $insertion_limit} {
@@ -138,6 +101,10 @@ if {$insertion > $insertion_limit} {
 }
 if {$skew > $skew_limit} {
   puts "FAIL  skew over its limit"
+  set failed 1
+}
+if {abs($lead - $lead_target) > $lead_tolerance} {
+  puts "FAIL  input register lead off its target"
   set failed 1
 }
 if {!$failed} {

@@ -98,11 +98,14 @@ proc leaves_below {root} {
   return $leaves
 }
 
-proc add_buffer {prefix location} {
+proc add_buffer {prefix location {master ""}} {
   global clock_buffer clock_cells
+  if {$master eq ""} {
+    set master $clock_buffer
+  }
   incr clock_cells
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${prefix}_$clock_cells]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$clock_cells]
   lassign $location x y
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
@@ -113,8 +116,8 @@ proc add_buffer {prefix location} {
 }
 
 # Moves the loads onto a new buffer at the location, fed from the source net
-proc drive_from {source loads prefix location} {
-  set inst [add_buffer $prefix $location]
+proc drive_from {source loads prefix location {master ""}} {
+  set inst [add_buffer $prefix $location $master]
   [$inst findITerm A] connect $source
   set net [output_net $inst]
   foreach iterm $loads {
@@ -126,10 +129,11 @@ proc drive_from {source loads prefix location} {
 
 # Puts a number of delay buffers in front of an input pin
 proc pad {iterm count} {
+  global delay_buffer
   set location [centre [$iterm getInst]]
   for {set i 0} {$i < $count} {incr i} {
     set net [$iterm getNet]
-    drive_from $net [list $iterm] clk_delay $location
+    drive_from $net [list $iterm] clk_delay $location $delay_buffer
   }
 }
 
@@ -266,6 +270,110 @@ proc rebuild_trunk {trunk_share} {
 }
 
 # ============================================================================
+# Leaf clusters
+# ============================================================================
+
+# Bounding box of the instances in microns, as {width height}
+proc spread {insts} {
+  set boxes [lmap inst $insts {$inst getBBox}]
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list [microns [expr {$x_max - $x_min}]] [microns [expr {$y_max - $y_min}]]]
+}
+
+proc sink_insts {net} {
+  set insts {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_sink [$iterm getInst]]} {
+      lappend insts [$iterm getInst]
+    }
+  }
+  return $insts
+}
+
+# The builder clusters at most max_fanout sinks on a leaf, and the same limit
+# ends its H-tree. Sibling leaves on one net of the H-tree are merged here
+# while the merged leaf holds at most max_sinks sinks within max_diameter in
+# either direction, so the H-tree keeps its shape and the leaves grow. The
+# emptied buffers and the builder's dummy loads on their nets are removed.
+# Returns the number of leaves removed.
+proc merge_leaves {heads max_sinks max_diameter} {
+  set removed 0
+  set pending [lmap head $heads {output_net $head}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_buffer $inst] || [output_net $inst] eq "NULL"} {
+        continue
+      }
+      if {[llength [sink_insts [output_net $inst]]]} {
+        lappend leaves $inst
+      } else {
+        lappend pending [output_net $inst]
+      }
+    }
+
+    # West to east, each leaf takes in the next siblings that still fit
+    set leaves [lsort -command {apply {{a b} {
+      expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
+    }}} $leaves]
+    set merged {}
+    foreach leaf $leaves {
+      if {$leaf in $merged} {
+        continue
+      }
+      set sinks [sink_insts [output_net $leaf]]
+      foreach other $leaves {
+        if {$other eq $leaf || $other in $merged} {
+          continue
+        }
+        set other_sinks [sink_insts [output_net $other]]
+        if {[llength $sinks] + [llength $other_sinks] > $max_sinks} {
+          continue
+        }
+        lassign [spread [concat $sinks $other_sinks]] width height
+        if {$width > $max_diameter || $height > $max_diameter} {
+          continue
+        }
+        set other_net [output_net $other]
+        foreach iterm [$other_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          $iterm disconnect
+          if {[is_sink $load]} {
+            $iterm connect [output_net $leaf]
+          } else {
+            odb::dbInst_destroy $load
+          }
+        }
+        odb::dbInst_destroy $other
+        odb::dbNet_destroy $other_net
+        lappend merged $other
+        incr removed
+        set sinks [concat $sinks $other_sinks]
+      }
+
+      # The leaf buffer moves to the centre of its sinks
+      set sum_x 0
+      set sum_y 0
+      foreach sink $sinks {
+        lassign [centre $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $leaf setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    }
+  }
+  return $removed
+}
+
+# ============================================================================
 # Detours
 # ============================================================================
 
@@ -374,18 +482,65 @@ proc reroute_late_leaves {head margin step band_y} {
 }
 
 # ============================================================================
+# Sizing
+# ============================================================================
+
+# Slowest transition at the output of a cell in ps, over the corners
+proc output_slew {inst} {
+  set pin [get_pins [$inst getName]/Y]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Every buffer below the heads gets the first cell of its list whose output
+# transition stays within the target: the leaf list for buffers that drive
+# registers or SRAMs, the branch list for the others. The tree is sized from
+# the heads down, so that each choice sees the transition of the stage above
+# it. Returns the count of buffers by cell.
+proc size_tree {heads leaf_cells branch_cells slew_target} {
+  set counts {}
+  set pending {}
+  foreach head $heads {
+    lappend pending [output_net $head]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_buffer $inst] || [output_net $inst] eq "NULL"} {
+        continue
+      }
+      set candidates $branch_cells
+      foreach load [[output_net $inst] getITerms] {
+        if {![$load isOutputSignal] && [is_sink [$load getInst]]} {
+          set candidates $leaf_cells
+        }
+      }
+      foreach candidate $candidates {
+        replace_cell [$inst getName] $candidate
+        if {[output_slew $inst] <= $slew_target} {
+          break
+        }
+      }
+      dict incr counts $candidate
+      lappend pending [output_net $inst]
+    }
+  }
+  return $counts
+}
+
+# ============================================================================
 # Balance
 # ============================================================================
 
 # Pads each branch or leaf with delay buffers at its input up to the target.
-# A buffer is added only where it ends at most 0.3 of its delay past the
-# target, since the latest sink sets the insertion delay.
-proc balance {branches target buffer_delay} {
+# By default a buffer is added only where it ends at most 0.3 of its delay
+# past the target, since the latest sink sets the insertion delay.
+proc balance {branches target buffer_delay {overshoot 0.3}} {
   set arrivals [sink_arrivals]
   set added 0
   foreach inst $branches {
     set time [latest $arrivals [sinks_below [output_net $inst]]]
-    set count [expr {int(floor(($target - $time) / $buffer_delay + 0.3))}]
+    set count [expr {int(floor(($target - $time) / $buffer_delay + $overshoot))}]
     if {$count > 0} {
       puts [format "  %-40s %7.1f ps, %d delay buffers" [$inst getName] $time $count]
       pad [clock_input $inst] $count
@@ -438,10 +593,10 @@ proc attach_srams {sram_clocks} {
 # Input registers
 # ============================================================================
 
-# Leaf buffers of the registers that the stream inputs reach through buffers
-proc input_register_leaves {} {
+# Registers that the stream inputs reach through buffers and hold delay cells
+proc input_registers {} {
   set block [ord::get_db_block]
-  set leaves {}
+  set registers {}
   foreach port [$block getBTerms] {
     if {![string match in_* [$port getName]]} {
       continue
@@ -454,22 +609,79 @@ proc input_register_leaves {} {
           continue
         }
         set inst [$iterm getInst]
-        if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master] && [output_net $inst] ne "NULL"} {
           lappend pending [output_net $inst]
-        } elseif {[string match SDFH* [[$inst getMaster] getName]] &&
-                  [[$iterm getMTerm] getName] eq "D"} {
-          set driver [driver_of [[$inst findITerm CLK] getNet]]
-          if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
-            lappend leaves [$driver getInst]
-          }
+        } elseif {[string match SDFH* $master] &&
+                  [[$iterm getMTerm] getName] eq "D" && $inst ni $registers} {
+          lappend registers $inst
         }
       }
     }
   }
-  if {![llength $leaves]} {
+  if {![llength $registers]} {
     error "no register behind the stream inputs"
   }
+  return $registers
+}
+
+# Leaf buffers of those registers
+proc input_register_leaves {} {
+  set leaves {}
+  foreach inst [input_registers] {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
+      lappend leaves [$driver getInst]
+    }
+  }
   return $leaves
+}
+
+# Lead of the stream input registers on the other port registers in ps, as
+# {lead reference inputs others}: the mean arrival of the other port
+# registers, less that of the input registers. Port registers are those with
+# a path from a stream input or rst_n, or to a stream output. The arrivals
+# are by odb pin.
+proc port_register_lead {arrivals} {
+  set stream_inputs [input_registers]
+  set port_pins [concat \
+    [get_fanout -from [get_ports {in_* rst_n}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports out_*] -startpoints_only -flat]]
+  set seen {}
+  set input_times {}
+  set other_times {}
+  foreach pin $port_pins {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $seen $inst]} {
+      continue
+    }
+    dict set seen $inst 1
+    set iterm [$inst findITerm CLK]
+    if {![dict exists $arrivals $iterm]} {
+      error "no clock arrival at port register [$inst getName]"
+    }
+    if {$inst in $stream_inputs} {
+      lappend input_times [dict get $arrivals $iterm]
+    } else {
+      lappend other_times [dict get $arrivals $iterm]
+    }
+  }
+  if {[llength $input_times] != [llength $stream_inputs] || ![llength $other_times]} {
+    error "[llength $input_times] of [llength $stream_inputs] stream input registers and [llength $other_times] other port registers found"
+  }
+  set reference [mean $other_times]
+  return [list [expr {$reference - [mean $input_times]}] $reference $input_times $other_times]
+}
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
 }
 
 proc driver_of {net} {

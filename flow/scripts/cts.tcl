@@ -91,6 +91,27 @@ detailed_placement
 
 set clock_cells 0
 set branches [rebuild_trunk 0.66]
+
+# Leaves are sized by load and distance. A register clock pin is 0.46 fF at
+# SS, and 40 of them within 30 um come to about 40 fF with their wire, which
+# an LVT BUFx8 drives within the transition target of the sizing below. The
+# builder's leaves hold 8 to 12 registers, each on an SLVT BUFx12, and took
+# 40% of the clock power inside their buffers.
+set leaf_sinks    40
+set leaf_diameter 30.0
+puts "Leaf merge: [merge_leaves $branches $leaf_sinks $leaf_diameter] leaves removed"
+
+# The builder's dummy loads even out the capacitance of its H-tree branches.
+# The tree is balanced below on the sink arrivals, so they only add load.
+set dummies 0
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr dummies
+  }
+}
+puts "Dummy loads removed: $dummies"
+detailed_placement
 estimate_parasitics -placement
 
 # Chains below the SRAM row reach channel A and the leaves that the H-tree
@@ -107,15 +128,44 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
+# Sizing
+# ============================================================================
+
+# The leaf buffers are sized down to their load. An SLVT BUFx12 takes about
+# 8 uW at TT from the clock alone, an LVT BUFx6f a third of it. The target
+# keeps the register clock pins well inside sign-off's 60 ps at TT. The
+# levels above the leaves set the insertion delay, and the LVT BUFx12f is
+# faster there than the SLVT BUFx12 for two thirds of its power.
+set leaf_cells {
+  BUFx4f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L
+}
+set branch_cells {
+  BUFx12f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_SL
+}
+set slew_target 60.0
+set sizes [size_tree $branches $leaf_cells $branch_cells $slew_target]
+puts "Tree cells after sizing: $sizes"
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
 # Balance
 # ============================================================================
 
-# One SLVT BUFx12 beside its load adds about 19 ps at SS
-set delay_step 19.0
+# Padding is a single LVT BUFx2, which adds about 22 ps at SS for a tenth of
+# the power of a BUFx12
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step   22.0
 
 # Input registers are clocked early, because the stream budget counts from
-# the mean register clock and the neighbour's data may change right after it
-set input_lead 35.0
+# the mean register clock and the neighbour's data may change right after it.
+# The lead is set on the estimate a little under the specification's 35 ps,
+# which is judged on extracted parasitics.
+set input_lead 30.0
 set input_leaves [input_register_leaves]
 puts "Input register leaves: [llength $input_leaves]"
 
@@ -152,12 +202,19 @@ foreach head $branches {
     }
   }
 }
+# The input leaves are padded last, up to the lead before the mean of the
+# other port registers, to the nearest step
 for {set round 0} {$round < 2} {incr round} {
   set added [balance $leaves $target $delay_step]
-  incr added [balance $input_leaves [expr {$target - $input_lead}] $delay_step]
-  puts [format "Leaf balance %d: target %.1f ps, %d delay buffers" $round $target $added]
+  detailed_placement
+  lassign [port_register_lead [sink_arrivals]] lead reference
+  incr added [balance $input_leaves [expr {$reference - $input_lead}] $delay_step 0.5]
+  puts [format "Leaf balance %d: target %.1f ps, input lead %.1f ps before %.1f ps, %d delay buffers" \
+    $round $target $lead $reference $added]
   detailed_placement
 }
+lassign [port_register_lead [sink_arrivals]] lead reference
+puts [format "Input lead %.1f ps before the other port registers at %.1f ps" $lead $reference]
 estimate_parasitics -placement
 
 puts "\nClock tree before repair at SS\n"

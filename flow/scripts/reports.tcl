@@ -152,3 +152,75 @@ proc cell_summary {} {
   report_design_area
   return [expr {100.0 * $fast_cells / $cells}]
 }
+
+# ============================================================================
+# Parasitics of a later stage
+# ============================================================================
+
+# Extracted parasitics on a routed database, estimates on a placed one. Fails
+# on a loaded driver without parasitics, which would make the tree look
+# faster than it is. Returns the source of the parasitics.
+proc load_parasitics {database report_name} {
+  global flow_build platform_dir
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+
+  # extract_parasitics alone leaves the timer without wires: its result
+  # reaches OpenSTA only through a SPEF read back
+  if {$routed} {
+    set spef_dir [file join [file dirname $flow_build] scripts $report_name]
+    file mkdir $spef_dir
+    set spef [file join $spef_dir [file rootname [file tail $database]].spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    set source "extracted"
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set source "estimated"
+  }
+
+  # Outputs that drive nothing (the tree's dummy loads, unread SRAM bits)
+  # have no wire and are not counted
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation - listed] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation - partial]} {
+    error "the parasitic annotation report was not understood:\n$annotation"
+  }
+  set unannotated {}
+  set seen 0
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line - name]} {
+      continue
+    }
+    incr seen
+    if {[set pin [get_pins -quiet $name]] ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name not found in the design"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      lappend unannotated $name
+    }
+  }
+  if {$seen != $listed + $partial} {
+    error "the annotation report lists $seen drivers and counts [expr {$listed + $partial}]"
+  }
+  if {[llength $unannotated] + $partial > 0} {
+    error "[llength $unannotated] loaded drivers without parasitics, $partial partially annotated: [lrange $unannotated 0 9]"
+  }
+  puts "Parasitics on every loaded driver ($listed unloaded outputs without a wire)\n"
+  return $source
+}

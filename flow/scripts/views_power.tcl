@@ -23,8 +23,8 @@ foreach file [list $views_dir/$design_name.v $views_dir/${design_name}_$corner.s
 
 file delete $figure_file
 
-# The SRAM's Liberty is no power model, so every SRAM instance is counted at
-# the figure of the Kortrijk-SPN specification, section 8
+# Each SRAM is counted as sign-off counts it: the power that the kit's
+# Liberty gives, plus the 4 mW of the Kortrijk-SPN specification, section 8
 set sram_power 4.0e-3
 
 # ============================================================================
@@ -137,11 +137,11 @@ foreach kind {internal switching leakage total} {
   set kit_sram($kind) [tcl::mathop::+ {*}[json_values $sram_json $kind $sram_count]]
 }
 
-# Standard cells are the design less the SRAMs, whose whole power is replaced
-set internal  [expr {$design(internal) - $kit_sram(internal)}]
-set switching [expr {$design(switching) - $kit_sram(switching)}]
-set leakage   [expr {$design(leakage) - $kit_sram(leakage)}]
-set total     [expr {$internal + $switching + $leakage + $sram_count * $sram_power}]
+# The added SRAM power counts as dynamic, as in sign-off's report
+set internal  $design(internal)
+set switching $design(switching)
+set leakage   $design(leakage)
+set total     [expr {$design(total) + $sram_count * $sram_power}]
 set dynamic   [expr {$total - $leakage}]
 
 # ============================================================================
@@ -178,12 +178,12 @@ close $channel
 
 puts ""
 puts [format "Workload power at %s, clk at %.0f ps" [string toupper $corner] $period]
-puts [format "  %-34s %9.3f mW" "Standard cells, internal" [dict get $figures internal_mw]]
-puts [format "  %-34s %9.3f mW" "Standard cells, switching" [dict get $figures switching_mw]]
-puts [format "  %-34s %9.3f mW" "Standard cells, leakage" [dict get $figures leakage_mw]]
-puts [format "  %-34s %9.3f mW" "SRAM, $sram_count at [expr {$sram_power * 1e3}] mW" [expr {$sram_count * $sram_power * 1e3}]]
+puts [format "  %-34s %9.3f mW" "Internal" [dict get $figures internal_mw]]
+puts [format "  %-34s %9.3f mW" "Switching" [dict get $figures switching_mw]]
+puts [format "  %-34s %9.3f mW" "Leakage" [dict get $figures leakage_mw]]
+puts [format "  %-34s %9.3f mW" "SRAM, $sram_count added at [expr {$sram_power * 1e3}] mW" [expr {$sram_count * $sram_power * 1e3}]]
 puts [format "  %-34s %9.3f mW" "Dynamic" [dict get $figures dynamic_mw]]
 puts [format "  %-34s %9.3f mW" "Total" [dict get $figures total_mw]]
-puts [format "  %-34s %9.3f mW" "SRAM by the kit's Liberty, unused" [dict get $figures kit_sram_mw]]
+puts [format "  %-34s %9.3f mW" "SRAM by the kit's Liberty, included" [dict get $figures kit_sram_mw]]
 puts [format "  %-34s %9.1f %%" "Pins with activity from the dump" [expr {100.0 * $annotated_share}]]
 puts "views_power: figures in $figure_file"
