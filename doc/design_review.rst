@@ -3,10 +3,11 @@ Kortrijk-SPN design review
 ===========================================
 
 The plan was reviewed against the requirements before design work started, and
-again later by a second reading of the plan. Each finding was worked as a
-concrete case. The table gives each case, its severity, the fix or the reason
-for none, and the testbench run or flow run that covers it. The run names are
-the ``+test`` names of the testbench.
+again later by a second reading of the plan. The clock tree of release 1.3 was
+reviewed the same way (R9 to R12), on the tree stage of run R6. Each finding
+was worked as a concrete case. The table gives each case, its severity, the
+fix or the reason for none, and the testbench run or flow run that covers it.
+The run names are the ``+test`` names of the testbench.
 
 1. Findings
 ===========
@@ -25,21 +26,21 @@ The findings and their fixes are listed below.
    R2    Configuration switched at the centre but was used   High      Configuration is taken at the decode point, one       packets, edges
          columns earlier and stages later, so a bypass                 beat ahead of the centre, and every beat carries
          packet after a stripe changed its last pixels                 its bypass and reinject bits to normalize
-   R3    Gathers read the window one cycle after the centre  High      Decode runs one beat ahead of the centre, then     e  dges, random
+   R3    Gathers read the window one cycle after the centre  High      Decode runs one beat ahead of the centre, then        edges, random
          had moved, so offset -2 missed its column                     row select at the centre, then column select
                                                                        (L = 1,559)
-   R4    Registered gate enable opened one edge late after   High      Enable's next state is in_valid at the pin, or an  g  aps, reset
+   R4    Registered gate enable opened one edge late after   High      Enable's next state is in_valid at the pin, or an     gaps, reset
          the clock had stopped, losing the sos beat of the             idle count below L, or rst_n low at the pin.
          next stripe or a lone packet                                  Minimum reset is two cycles
-   R5    Fill mask counted at the SRAM but tags were used    Medium    Reset clears the shared address counter, and each  r  eset
+   R5    Fill mask counted at the SRAM but tags were used    Medium    Reset clears the shared address counter, and each     reset
          later, so stale tags left the block after a reset             tag is qualified as it leaves the SRAM by a count
                                                                        of completed passes that saturates at three
-   R6    The kit's SRAM model ORs each write into the old    High      Own model of fakeram7_256x256 with a plain write,  e  dges, workload, four-state
+   R6    The kit's SRAM model ORs each write into the old    High      Own model of fakeram7_256x256 with a plain write,     edges, workload, four-state
          word, so 0x1000 then 0x0001 read back 0x1001                  named as the macro model of every simulation          run
-   R7    Output flags followed unknown SRAM tags after       Medium    Output register on the free-running clock with     f  our-state run
+   R7    Output flags followed unknown SRAM tags after       Medium    Output register on the free-running clock with        four-state run
          reset in a four-state simulation                              reset, and every stream output is low while
                                                                        out_valid is low
-   R8    The cell plan is twice the estimate and the locked  Medium    No change to the lock: the plan allows for the     s  ynthesis record, insertion
+   R8    The cell plan is twice the estimate and the locked  Medium    No change to the lock: the plan allows for the        synthesis record, insertion
          limits have no goal on clock insertion or skew                spread of synthesis settings. The cell count is       and skew script
                                                                        recorded at every synthesis, and an own script
                                                                        measures insertion and skew over every sink,
@@ -49,13 +50,35 @@ The findings and their fixes are listed below.
          registers behind a gate held open untimed would               behind a gate whose test enable is held at 1: its
          pass a 20 ps shift hold miss at FF                            shift mode had no unconstrained endpoint, and
                                                                        timed 13,398 hold endpoints in R1
-   S2    The guidance bit layout, the neighbour order and    High      The interface fixes each field's bit range, the    c  ases, arith
+   S2    The guidance bit layout, the neighbour order and    High      The interface fixes each field's bit range, the       cases, arith
          the offset signs were not defined, so RTL and a               raster order of the neighbour bases and the signs
          model sharing one guess would pass every test                 of the offsets, and the model, the testbench and
                                                                        the RTL follow that table. With a_0 = 64, all
                                                                        other affinities zero and the north-west
                                                                        neighbour at 2000 around a centre of 1000, the
                                                                        output is 2000
+   R9    The input register lead is set at SS. At FF the     Medium    No change. The specification sets the lead at SS,     R6 hold at FF, boundary hold
+         input registers sit only 14 ps before the other               and the stream budgets already carry one delay cell   of the abutted pair
+         port registers (31 ps at SS, tree stage, R6),                 per input, as since R3. The lead keeps that to one
+         because they hang below the SLVT trunk, whose wire            cell
+         delay does not scale with the corner, so hold
+         repair still puts a delay cell on 147 of the 148
+         stream inputs
+   R10   Paths from the early input registers to the G0      Low       The route, ECO and last hold repair stages repair     R6 sign-off hold at FF
+         write data had +9.1 ps of hold at FF at the tree              hold with margins of 10 to 13 ps
+         stage, under the +10 ps that the block keeps for
+         the chip
+   R11   Two builder leaves of the free-running branch span  Low       No change at 1.3. Sign-off's limit of 60 ps at TT     R6 clock slew (sign-off),
+         90 um, wider than the 30 um of a merged leaf, and             holds. front_valid has 100 ps of hold at FF.          clock tree check
+         their far clock pin sees 65 ps at SS (54.5 ps at              Splitting wide leaves and sizing on the worst pin
+         TT) where the leaf buffer's output is sized to 60             are listed as open
+         ps. The input register search stops at the reset
+         gate in front of front_valid, which gets no lead
+   R12   The tree stage's comment says that an LVT BUFx8     Low       The candidate list reaches the BUFx12f, so the tree   R6 clock slew (sign-off)
+         drives a leaf of 40 registers within 30 um inside             is sized right. The comment is to be corrected at
+         60 ps. At the full spread (42.5 fF at SS) a BUFx8             the next change of the tree stage, since any change
+         gives 71 ps, and only the BUFx12f meets 60 ps (50             of it builds the tree again
+         ps)
    ====  ==================================================  ========  ====================================================  ==============================
 
 2. Smaller concerns

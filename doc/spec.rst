@@ -384,19 +384,27 @@ are the first level of the tree, one for each unit region, and each gate is
 placed beside the root buffer of its branch, so the trunk drives the long
 wires. The SRAM clock pins hang on the register tree of their region. The
 tree must give an insertion delay of at most 350 ps at SS and a skew of at
-most 80 ps over every sink, SRAM clock pins included. It is built of SLVT
-BUFx12 buffers, because at SS an LVT tree of the same shape reached 345 ps
-before repair. Short branches and leaves are padded with single buffers up
-to the slowest branch.
+most 80 ps over every sink, SRAM clock pins included. Of the 350 ps, 30 ps are
+kept for the chip, whose tree reaches the six clk pins at slightly different
+times, so the block's own limit is 320 ps.
 
-The registers behind the stream inputs are clocked about 35 ps (SS) earlier
-than the rest. The stream budget counts from the mean register clock, and
-the neighbour's output may change right after it, so an input register
-clocked late needs hold delay on every input. The port registers stay within
-the 50 ps that sign-off allows around their mean.
+The tree is built for power, since at 1.0 GHz every clock buffer switches on
+every cycle. Registers are clustered on leaves of up to 40 registers within
+30 um, and each leaf buffer is the smallest LVT buffer (BUFx4f to BUFx12f)
+whose output transition stays within 60 ps at SS. The levels above the leaves
+set the insertion delay and use the LVT BUFx12f, which is faster there than
+the SLVT BUFx12 for two thirds of its power. Short branches and early leaves
+are padded with single LVT BUFx2 buffers up to the slowest branch.
 
-LVT is the main flavour. SLVT is used only where timing needs it (the clock
-tree and repair), and is at most 28% of the cells.
+The registers behind the stream inputs are clocked 35 ps (SS, on extracted
+parasitics, within 10 ps) before the mean of the other port registers. The
+stream budget counts from the mean register clock, and the neighbour's
+output may change right after it, so an input register clocked late needs
+hold delay on every input. The port registers stay within the 50 ps that
+sign-off allows around their mean.
+
+LVT is the main flavour. SLVT is used only where timing needs it (the trunk
+and repair), and is at most 28% of the cells.
 
 9. Budgets
 ==========
@@ -416,7 +424,8 @@ The main budgets are collected below.
                          clock arrival
    Clock uncertainty     30 ps setup, 10 ps hold, 5% OCV, 10% on the
                          SRAMs
-   Insertion, skew       350 ps and 80 ps at SS
+   Insertion, skew       320 ps (30 ps of the 350 ps kept for the chip)  350 ps, 80 ps
+                         and 80 ps skew at SS
    IR drop               2% per rail
    SLVT share            28% of cells
    ====================  ==============================================  ==========

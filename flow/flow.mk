@@ -167,3 +167,6 @@ gds: eco
 	$(call flow_stage,unit_image,$(FLOW_OUT)/6_final_units.png, \
 	  $(FLOW_OUT)/6_final.def $(FLOW_SCRIPTS)/unit_image.py, \
 	  env $(FLOW_ENV) klayout -zz -r $(FLOW_SCRIPTS)/unit_image.py)
+	$(call flow_stage,clock_image,$(FLOW_OUT)/6_final_clock.png, \
+	  $(FLOW_OUT)/6_final.def $(FLOW_SCRIPTS)/clock_image.py, \
+	  env $(FLOW_ENV) klayout -zz -r $(FLOW_SCRIPTS)/clock_image.py)

@@ -131,10 +131,14 @@ else
 fi
 
 # ============================================================================
-# Clock tree: the placed database, which has no tree
+# Clock tree: the placed database, which has no tree, and a wrong lead
 # ============================================================================
 
 expect_failure clock_tree env CHECK_DB="$(realpath "$flow/3_place.odb")" \
+  "${flow_env[@]}" openroad -no_init -exit scripts/clock_tree_check.tcl
+
+# The final database with the input register lead held to 80 ps
+expect_failure clock_tree_lead env LEAD_TARGET=80 \
   "${flow_env[@]}" openroad -no_init -exit scripts/clock_tree_check.tcl
 
 # ============================================================================

@@ -16,7 +16,7 @@ set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTI
 set skew_limit      [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
 
 # Lead of the stream input registers on the other port registers
-set lead_target    35.0
+set lead_target    [expr {[info exists ::env(LEAD_TARGET)] ? $::env(LEAD_TARGET) : 35.0}]
 set lead_tolerance 10.0
 
 set_thread_count $thread_count

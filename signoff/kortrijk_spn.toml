@@ -44,14 +44,6 @@ output_ns = [0.0, 0.35]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
-# The registers behind the stream inputs are clocked ahead of the rest on
-# purpose: the neighbour's output may change right after the mean register
-# clock, and an input register clocked late would need hold delay on every
-# input. In R3 they sat 53 ps before the mean of the port registers at SS.
-[[timing.offset]]
-name   = ["u_frontend.front_*"]
-reason = "stream input registers clocked early for hold at the abutted boundary"
-
 # ============================================================================
 # Macros
 # ============================================================================

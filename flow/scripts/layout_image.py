@@ -4,8 +4,12 @@
 # ============================================================================
 
 import os
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import lef_files  # noqa: E402
 
 platform = os.environ["PLATFORM_DIR"]
 build = os.environ["FLOW_BUILD"]
@@ -21,12 +25,7 @@ lefdef.macro_resolution_mode = 1
 
 # The supply grid would cover the picture, so only signal wires are drawn
 lefdef.produce_special_routing = False
-lefdef.lef_files = [
-    f"{platform}/lef/asap7_tech_1x_201209.lef",
-    f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-    f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-    f"{platform}/lef/fakeram7_256x256.lef",
-]
+lefdef.lef_files = lef_files(platform)
 
 placed = pya.Layout()
 placed.read(f"{build}/{stage}.def", options)

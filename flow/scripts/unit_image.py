@@ -6,20 +6,19 @@
 import collections
 import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import lef_files, save_image  # noqa: E402
 
 platform = os.environ["PLATFORM_DIR"]
 build = os.environ["FLOW_BUILD"]
 image = os.environ.get("UNIT_IMAGE", f"{build}/6_final_units.png")
 design = f"{build}/6_final.def"
 
-lef_files = [
-    f"{platform}/lef/asap7_tech_1x_201209.lef",
-    f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-    f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-    f"{platform}/lef/fakeram7_256x256.lef",
-]
+lef_paths = lef_files(platform)
 
 # ============================================================================
 # Placed instances
@@ -32,7 +31,7 @@ lefdef.macro_resolution_mode = 1
 lefdef.produce_routing = False
 lefdef.produce_special_routing = False
 lefdef.instance_property_name = 1
-lefdef.lef_files = lef_files
+lefdef.lef_files = lef_paths
 
 placed = pya.Layout()
 placed.read(design, options)
@@ -126,7 +125,7 @@ by_name = collections.Counter(group_of.values())
 
 # Pin directions are not kept by the layout reader
 outputs = collections.defaultdict(set)
-for path in lef_files:
+for path in lef_paths:
     macro = pin = None
     with open(path) as lef:
         for line in lef:
@@ -325,27 +324,8 @@ styles += [
     (text_layer, 0x000000, 0x000000, 0),
 ]
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("drawing-workers", "1")
-index = view.show_layout(picture, False)
-view.clear_layers()
-
-for layer, fill, frame, pattern in styles:
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{picture.get_info(layer)}@{index + 1}"
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    view.insert_layer(view.end_layers(), properties)
-
-view.max_hier()
 margin = 2 * micron
 frame = sheet.bbox().enlarged(margin, margin).to_dtype(picture.dbu)
-width = 1600
-height = round(width * frame.height() / frame.width())
 os.makedirs(os.path.dirname(os.path.abspath(image)), exist_ok=True)
-view.save_image_with_options(image, width, height, 0, 3, 0, frame, False)
+width, height = save_image(picture, styles, frame, image)
 print(f"wrote {image} ({width} x {height})")
