@@ -6,13 +6,12 @@ Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
 port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. Release 1.2 is run R5, which keeps the
-routed database of release 1.1 (run R4) unchanged and writes its views again,
-with tables over slew and load and with area and power, recorded in *Release
-1.2*. Its sign-off run R5r gave the figures of R4r again, so figures of the
-layout marked R4r stand for both releases. Release 1.1 is recorded in
-*Release 1.1* and *R4: last hold repair with a margin for the reroute*; R3 is
-recorded in *R3: hold repair by cause and a shallower clock tree*. Figures
+below names the run that gave it. Release 1.3 is run R6, which keeps the
+placed database of release 1.2 and builds the clock tree and every later
+stage again, recorded in *Release 1.3*. Releases 1.2 (run R5), 1.1 (run R4)
+and 1.0 (run R3) are recorded in *Release 1.2*, *Release 1.1* and *Release
+1.0*, and their layout runs in *R4: last hold repair with a margin for the
+reroute* and *R3: hold repair by cause and a shallower clock tree*. Figures
 marked R2 come from the earlier run of commit 2ee9bab and were not measured
 again.
 
@@ -88,32 +87,36 @@ reaches every register and SRAM clock pin of the instance.
 
 The chip's clock tree ends at the six clk pins and must balance against the
 insertion delay inside the block. The table gives the block's clock arrival
-at its registers in releases 1.1 and 1.2. The Liberty views give the same
+at its registers at release 1.3. The Liberty views give the same
 tree as the min_clock_tree_path and max_clock_tree_path arcs of clk, which a
-clock tree tool can take as the pin's insertion delay. At release 1.2 these
+clock tree tool can take as the pin's insertion delay. Since release 1.2 these
 arcs are tables over the transition at clk: each entry is the ideal-ramp
 figure below, moved by the change of the mean register arrival with that
 transition (+31.6 ps at 320 ps at SS), because a slower clk edge delays only
 the root of the tree.
 
-.. table:: Clock arrival inside one instance, releases 1.1 and 1.2
+.. table:: Clock arrival inside one instance, release 1.3
 
    ======  ==================  ==================  =========================
    Corner  Mean at registers,  Mean at registers,  clk arcs of the late
-           views' SPEF         sign-off run        view, rise, min to max
+           views' SPEF (R6v)   sign-off run (R6r)  view, rise, min to max
    ======  ==================  ==================  =========================
-   SS      261.3 ps            267.8 ps              204.7 to 283.7 ps
-   TT      203.7 ps            208.4 ps              164.5 to 224.0 ps
-   FF      172.2 ps            175.5 ps              143.5 to 191.3 ps
+   SS      258.3 ps            264.8 ps            201.6 to 288.7 ps
+   TT      194.7 ps            199.4 ps            160.7 to 217.6 ps
+   FF      159.3 ps            162.6 ps            138.3 to 179.1 ps
    ======  ==================  ==================  =========================
 
 The first column is measured with the netlist and SPEF of the views and is
 the insertion delay that the integration SDC uses (section 6). The sign-off
-run extracts its own parasitics. Over every sink, SRAM clock pins included,
-the insertion at SS is 286.0 ps against the limit of 350 ps, and the skew is
-70.7 ps against 80 ps. The skew is mostly the 148 stream input registers,
-which are clocked about 53 ps ahead of the mean of the port registers on
-purpose, so that the neighbour's output can change right after the clock.
+run extracts its own parasitics. At release 1.2 the means were 261.3, 203.7
+and 172.2 ps, so a chip tree balanced to those views must be balanced again.
+Over every sink, SRAM clock pins included, the insertion at SS is 286.6 ps
+against the block's limit of 320 ps (30 ps of the specification's 350 ps are
+kept for the chip's own tree), and the skew is 73.9 ps against 80 ps (clock
+tree check, R6). The skew is mostly the 147 stream input registers found
+behind the inputs, which are clocked 36.2 ps ahead of the mean of the other
+port registers on purpose, so that the neighbour's output can change right
+after the clock. They spread from 212.8 to 235.4 ps at SS.
 
 The block was timed with clk driven by a BUFx2_ASAP7_75t_L, which gives an
 edge of 13.2 ps at SS into the pin's 1.3 fF (R2). A slower edge at the pin adds
@@ -130,26 +133,28 @@ instances allow, taken from their slack with no offset. The offset is the
 arrival at the east instance's clk pin less the arrival at the west
 instance's.
 
-.. table:: Allowed clock offset between neighbours, releases 1.1 and 1.2
+.. table:: Allowed clock offset between neighbours, release 1.3
 
    ==========================  ===========  ====================================
    Offset                      Limit        Set by
    ==========================  ===========  ====================================
-   East instance later         +59.4 ps     Boundary hold at FF (front_depth[14]
+   East instance later         +59.5 ps     Boundary hold at FF (front_guide[34]
                                             of the east instance)
-   East instance earlier       -530.2 ps    Boundary setup at SS (gate_enable
+   East instance earlier       -501.7 ps    Boundary setup at SS (gate_enable
                                             of the east instance)
    ==========================  ===========  ====================================
 
 The pair was timed flat, with the netlist and SPEF of each instance, at SS, TT
-and FF. At TT its boundary paths allow +82.4 ps (hold) and -645.9 ps
-(setup), inside the limits above. On the R2 pair, timing it with the east clock shifted by the limits of
+and FF (``make check-abutment``, R6 make run). At TT its boundary paths allow
++89.6 ps (hold) and -639.7 ps (setup), inside the limits above. At release
+1.2 the limits were +59.4 and -530.2 ps. On the R2 pair, timing it with the
+east clock shifted by the limits of
 that run left +0.6 ps of hold and +0.2 ps of setup, which shows that the
 slack moves one for one with the offset. That trial was not repeated on the
 release views. Timed with the Liberty views instead, every port class of the
 pair (boundary, outer stream inputs and outputs, rst_n, scan_en, scan_in and
-scan_out) reads within 2.4 ps of flat in setup and hold at SS, TT and FF
-(``make check-abutment``, run R5r). The limits already hold the block's
+scan_out) reads within 2.7 ps of flat in setup and hold at SS, TT and FF
+(``make check-abutment``, R6 make run). The limits already hold the block's
 clock uncertainty (30 ps setup, 10 ps hold) and its 5% on-chip variation, but
 not the chip's own uncertainty or the variation on its clock wires, which the
 chip must subtract from them. A
@@ -221,63 +226,70 @@ The activity is the testbench's workload run, one random stripe of 512 x 64
 pixels over 34.3 us, during which the pipeline clock runs throughout. The
 breakdown by group is that of the power report.
 
-.. table:: Power on the workload, release 1.1
+.. table:: Power on the workload, release 1.3 (R6r), with release 1.2
 
-   =====================  ============  ==============  =========
-   Group                  One instance  Six instances   Share
-   =====================  ============  ==============  =========
-   Clock network          11.21 mW      67.2 mW         19.4%
-   Registers              11.85 mW      71.1 mW         20.5%
-   SRAM                   27.92 mW      167.5 mW        48.4%
-   Logic                  6.75 mW       40.5 mW         11.7%
-   Total                  57.74 mW      346.4 mW        100%
-   =====================  ============  ==============  =========
+   =====================  ============  ==============  =========  ============
+   Group                  One instance  Six instances   Share      Release 1.2
+   =====================  ============  ==============  =========  ============
+   Clock network          4.28 mW       25.7 mW         8.4%       11.21 mW
+   Registers              11.99 mW      72.0 mW         23.4%      11.85 mW
+   SRAM                   27.92 mW      167.5 mW        54.6%      27.92 mW
+   Logic                  6.98 mW       41.9 mW         13.6%      6.75 mW
+   Total                  51.17 mW      307.0 mW        100%       57.74 mW
+   =====================  ============  ==============  =========  ============
 
-Leakage is 0.61 mW of each instance's total. The SRAM row is an estimate. The
+Leakage is 0.58 mW of each instance's total. The SRAM row is an estimate. The
 SRAM's Liberty gives 11.92 mW for the four SRAMs, and the sign-off
 configuration adds the specification's 4 mW for each SRAM, 16.0 mW in all. The
 activity comes from a simulation without cell delays, so glitch power is left
-out. The supply current at 0.70 V is 82.5 mA per instance and 495 mA for six.
+out. The supply current at 0.70 V is 73.1 mA per instance and 439 mA for six.
+The clock network fell by 6.93 mW with the tree of release 1.3, and the
+total by 6.57 mW, because the registers and the logic, with 1,129 more hold
+buffers, rose by 0.36 mW.
 
 5.2 Power in the Liberty views
 ------------------------------
 
 Each Liberty view carries the block's power at its corner, so that a power
-tool that reads the views counts the macro. The leakage of the standard cells
-is the cell's leakage, and the dynamic power of the workload is an internal
+tool that reads the views counts the macro. The cell's leakage is that of the
+standard cells and the SRAMs, and the dynamic power of the workload is an internal
 power on clk, half of one cycle's energy on each clock edge. The view
 therefore gives the workload's dynamic power at 1.0 GHz and scales it with
 the chip's clock frequency. Activity that the chip sets on the data pins does
 not change it. The cell area of every view is the die, 33,592.3 um2.
 
 The figures come from the project's own analysis (flow/scripts/views_power.tcl,
-run R5v). It times the hand-off netlist with the SPEF of each corner, in func
+run R6v). It times the hand-off netlist with the SPEF of each corner, in func
 at 1.0 GHz, with the activity of the workload run simulated on that netlist
 (scripts/workload_activity.sh, Verilator, no cell delays), which reaches
-97.9% of the pins. Each SRAM is counted at the specification's 4 mW alone, in
-place of the power that its Liberty gives, so the chip counts the Liberty
-views alone and adds nothing for the SRAMs. The sign-off figures of section
-5.1 count the SRAM's Liberty plus the 4 mW, which is why the TT total of the
-views is 11.9 mW below them. The figures are given below.
+97.9% of the pins. Each SRAM is counted as sign-off counts it, with the power
+that its Liberty gives plus the specification's 4 mW, so the views and the
+sign-off figure of section 5.1 count the SRAMs the same way. Until release 1.2
+the views counted the 4 mW alone, 11.9 mW less at TT than sign-off. The chip
+counts the Liberty views alone and adds nothing for the SRAMs. The figures
+are given below.
 
-.. table:: Power in the Liberty views, release 1.2 (R5v)
+.. table:: Power in the Liberty views, release 1.3 (R6v)
 
    ======  ==========  ==========  =========  =======  ========  ================
    Corner  Internal    Switching   Leakage    SRAMs    Total     clk energy
                                                                  per edge
    ======  ==========  ==========  =========  =======  ========  ================
-   SS      18.17 mW    6.80 mW     0.672 mW   16.0 mW  41.64 mW  20,485 fJ
-   TT      20.90 mW    8.81 mW     0.095 mW   16.0 mW  45.81 mW  22,855 fJ
-   FF      28.41 mW    11.44 mW    0.059 mW   16.0 mW  55.92 mW  27,929 fJ
+   SS      23.39 mW    6.42 mW     0.993 mW   16.0 mW  46.81 mW  22,908 fJ
+   TT      25.68 mW    8.31 mW     0.578 mW   16.0 mW  50.57 mW  24,994 fJ
+   FF      30.58 mW    10.77 mW    0.553 mW   16.0 mW  57.90 mW  28,674 fJ
    ======  ==========  ==========  =========  =======  ========  ================
 
-The first three columns are the standard cells. ``make check-power`` (run
-R5r) reads each of the six views back in OpenSTA as one instance clocked at
-1.0 GHz, and finds its total and leakage within 0.01% of the analysis and its
-area equal to the die. The analysis leaves out the switching of the nets that
-the SRAMs drive (0.48, 0.60 and 0.72 mW at SS, TT and FF), because OpenSTA
-carries no activity out of a macro without a sequential model, and the glitch
-power that a simulation without cell delays cannot show.
+The first three columns hold the standard cells and the SRAMs' Liberty power
+(11.33 mW at every corner, 0.516 mW of it leakage, because the kit gives the
+SRAM one view), and the SRAM column the 4 mW added for each. ``make check-power`` (run R6r)
+reads each of the six views back in OpenSTA as one instance clocked at
+1.0 GHz, and finds its total and leakage within 0.00% of the analysis and
+its area equal to the die. The analysis leaves out the switching of the nets
+that the SRAMs drive (0.48, 0.60 and 0.72 mW at SS, TT and FF at release 1.2),
+because OpenSTA carries no activity out of a macro without a sequential
+model, and the glitch power that a simulation without cell delays cannot
+show.
 
 5.3 Static IR drop
 ------------------
@@ -294,12 +306,13 @@ below.
    Share                                            Percent   mV
    ===============================================  ========  =======
    Total, specification                             2.00%     14.0
-   Block, M9 pins to cells, VDD (VSS 1.22%)         1.29%     9.05
-   Chip, bumps to the M9 pins of every instance     0.71%     5.0
+   Block, M9 pins to cells, VDD (VSS 0.92%), R6r    1.05%     7.36
+   Chip, bumps to the M9 pins of every instance     0.95%     6.6
    ===============================================  ========  =======
 
 The chip's grid must therefore hold its drop to the M9 pins of each instance
-to 5.0 mV per rail while all six draw their workload current. The analysis is
+to 6.6 mV per rail while all six draw their workload current (5.0 mV at
+release 1.2, whose clock drew more). The analysis is
 static only.
 
 6. Timing at the boundary
@@ -369,28 +382,28 @@ read as it is at the chip's top level.
 
 One instance timed in OpenSTA with the file, the netlist and the SPEF of the
 release views gives the slack below (``make check-integration``, an own check
-of ``make signoff``, runs R4r and R5r), so the block meets every budget of the file.
-The worst hold path at FF is that of its sign-off run (+11.4 ps, sequencer
-beat_valid to weighted sum stage_valid[0]). On the R2 views, port paths read
+of ``make signoff``, R6 make run), so the block meets every budget of the file.
+The worst hold path at FF is that of its sign-off run (+12.1 ps, a scan link
+inside the guidance pipeline, stage_guide[0][559] to stage_guide[0][566]). On the R2 views, port paths read
 up to 29.4 ps away from the flow's own constraints, which count the budgets
 from the derated clock at one register near the mean arrival rather than from
 the mean itself; that comparison was not repeated.
 
-.. table:: One instance timed with the integration SDC, releases 1.1 and 1.2 (R4r, R5r)
+.. table:: One instance timed with the integration SDC, release 1.3 (R6 make run)
 
    ======  ==========  =========  ==========  =========
    Corner  func setup  func hold  shift       shift
                                   setup       hold
    ======  ==========  =========  ==========  =========
-   SS      +175.7 ps   +27.2 ps   +3,464 ps   +38.2 ps
-   TT      +282.8 ps   +19.9 ps   +3,529 ps   +21.2 ps
-   FF      +337.6 ps   +11.4 ps   +3,567 ps   +11.4 ps
+   SS      +150.3 ps   +20.4 ps   +3,465 ps   +37.5 ps
+   TT      +257.0 ps   +19.3 ps   +3,533 ps   +22.2 ps
+   FF      +316.7 ps   +12.1 ps   +3,572 ps   +12.7 ps
    ======  ==========  =========  ==========  =========
 
 In shift, OpenSTA reported 12,420 unconstrained endpoints with this file on
 the R2 views, as with the flow's shift constraints, because scan_en at 1 disables the checks
 at the D pins of the scan flip-flops. The file loads without a warning
-against the netlist at every corner in both modes (logs of runs R4r and R5r); it
+against the netlist at every corner in both modes (logs of runs R4r, R5r and R6); it
 loaded without one against the SS Liberty view of R2.
 
 6.3 Liberty views at the boundary
@@ -429,21 +442,21 @@ a Liberty view cannot express, so the chip adds the insertion delay itself as
 the integration SDC does.
 
 The views were compared with the flat macro (netlist and SPEF) under four
-port conditions, each applied alike to both (``make check-liberty``, run R5r).
+port conditions, each applied alike to both (``make check-liberty``, R6 make run).
 The table gives the largest difference over every port and every figure
 (setup, hold, early and late clock-to-output) of each condition.
 
-.. table:: Liberty views against the routed macro, release 1.2 (R5r)
+.. table:: Liberty views against the routed macro, release 1.3 (R6 make run)
 
    ===============  ================================================  ======  ======  ======
    Condition        Inputs and clk, outputs                           SS      TT      FF
    ===============  ================================================  ======  ======  ======
    Ideal ramp       0 ps on every input and clk, no load              0.0 ps  0.0 ps  0.0 ps
-   Abutted pair     Partner output's slew (3.9 to 77.0 ps), ideal     2.8 ps  0.9 ps  0.3 ps
-                    clk, partner input net (0.58 to 11.5 fF)
-   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    2.0 ps  2.5 ps  2.6 ps
+   Abutted pair     Partner output's slew, ideal clk, partner input   1.7 ps  0.5 ps  0.3 ps
+                    net (0.58 to 5.65 fF)
+   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    1.3 ps  1.4 ps  1.0 ps
                     (10 fF on scan ports)
-   Slow             300 ps on every input and clk, 80 fF              5.1 ps  5.1 ps  5.0 ps
+   Slow             300 ps on every input and clk, 80 fF              5.1 ps  5.1 ps  5.6 ps
    ===============  ================================================  ======  ======  ======
 
 The release 1.1 views, written at an ideal ramp with scalar setup and hold,
@@ -549,23 +562,33 @@ instead.
 9. Known weaknesses
 ===================
 
-The weaknesses known at release 1.2 are listed below with their figures.
+The weaknesses known at release 1.3 are listed below with their figures.
 
-.. table:: Known weaknesses, release 1.2
+.. table:: Known weaknesses, release 1.3
 
    =============================================  ==============================  ====================================
    Weakness                                       Figure                          Effect on the chip
    =============================================  ==============================  ====================================
-   Hold margin at FF                              +11.4 ps, sequencer beat_valid  1.4 ps over the +10 ps kept for
-                                                  to weighted sum stage_valid[0]  the 4 to 6 ps by which flat timing
+   Hold margin at FF                              +12.1 ps, a scan link in the    2.1 ps over the +10 ps kept for
+                                                  guidance pipeline               the 4 to 6 ps by which flat timing
                                                                                   at a top can read worse
-   Input registers clocked ahead of the rest      53 ps before the mean of the    Listed in sign-off as clocked
-                                                  port registers at SS            apart. Uses setup margin at the
-                                                                                  inputs, adds hold margin
-   Skew over every sink                           70.7 ps of 80 ps at SS          Mostly the input registers above
-   Worst slew                                     259.1 ps of 320 ps at FF, an    312.8 ps in R3 at another SE pin;
-                                                  SE pin of the sequencer         the scan_en wires decide it
-   Allowed clock offset, east instance later      +59.4 ps at FF                  Tight for a clock run west to east
+   Input registers clocked ahead of the rest      36.2 ps before the mean of the  Listed in sign-off as clocked
+                                                  other port registers at SS,     apart. Uses setup margin at the
+                                                  the earliest 52.1 ps before     inputs, adds hold margin
+                                                  the mean register clock
+   Input register lead shrinks at fast corners    Set at SS. The input registers  One hold delay cell on most stream
+                                                  hang below the SLVT trunk,      inputs (150 hold buffers)
+                                                  whose wire delay does not
+                                                  scale with the corner
+   Skew over every sink                           73.9 ps of 80 ps at SS          Mostly the input registers above
+   Hold buffers                                   2,593, 1,133 on scan links and  About 0.36 mW of the clock saving
+                                                  1,002 on shift paths inside     taken back
+                                                  the larger leaves
+   Builder leaves wider than 30 um                Two leaves of the free-running  Their far clock pin sees 65 ps at
+                                                  branch span about 90 um         SS at the tree stage; 52.2 ps at
+                                                                                  TT in sign-off, limit 60 ps
+   Worst slew                                     260.6 ps of 320 ps at SS        The scan_en wires decide it
+   Allowed clock offset, east instance later      +59.5 ps at FF                  Tight for a clock run west to east
    Check arcs of the views carry the block's      5%, 10% on the SRAMs            A chip with other derates writes
    own derates                                                                    the views again
    Power in the views from one workload run       One seed, pipeline busy, no     Idle, bypass and shift power not
@@ -578,10 +601,9 @@ The weaknesses known at release 1.2 are listed below with their figures.
                                                   transition
    SRAM timing from a typical view only           Double derate, 10%              Paths at the SRAMs are estimates
    SRAM power estimated                           11.92 mW Liberty plus 16.0 mW   Power and IR drop are estimates
-                                                  in sign-off, 16.0 mW alone in
-                                                  the views
+                                                  in sign-off and in the views
    Activity without cell delays                   -                               Glitch power is left out
-   IR drop static, ideal supplies at M9           1.29% VDD, 1.22% VSS            Dynamic drop not analysed
+   IR drop static, ideal supplies at M9           1.05% VDD, 0.92% VSS            Dynamic drop not analysed
    DRC deck run on part of the die                68 of 338 windows, and 35,468   The chip's DRC can find markers
                                                   stock markers in 16 rules not   in the windows not run
                                                   judged
@@ -601,4 +623,6 @@ margin under +10 ps at FF and the pair untimed at TT are closed in release 1.1
 pair's scan_en setup at SS 16.5 ps better than flat, the views' missing power
 and their area below the die, and the per-corner SDC files at the top of the
 views folder, which read -190.8 ps of hold at FF with the netlist, are closed
-in release 1.2 (*Release 1.2*).
+in release 1.2 (*Release 1.2*). The clock network power of 11.2 mW and the
+views' SRAM power counted apart from sign-off are closed in release 1.3
+(*Release 1.3*).

@@ -6,11 +6,11 @@ Kortrijk-SPN is released to the chip as one folder of views, build/views,
 written from the routed and signed-off database of the block. The text views
 of the release are also committed in the repository's views folder. The chip
 places the macro six times in an abutted row, as described in the document
-*Kortrijk-SPN integration notes*. Release 1.2 is run R5: the routed database
-of release 1.1, unchanged, with its views written again by the flow of commit
-045bf9c, signed off at commit ee4a20e and recorded in *Release 1.2*.
-Release 1.1 (run R4) and release 1.0 (run R3) are recorded in *Release 1.1*
-and *Release 1.0*.
+*Kortrijk-SPN integration notes*. Release 1.3 is run R6: the placed database
+of release 1.2, unchanged, with the clock tree and every later stage built
+again by the flow of commit 19d3d7b, signed off at commit 833bbaa and recorded in
+*Release 1.3*. Releases 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are
+recorded in *Release 1.2*, *Release 1.1* and *Release 1.0*.
 
 1. Deliverables
 ===============
@@ -92,7 +92,7 @@ checks/ leave it unchanged. The targets are listed below.
                                      instances and one instance with the integration SDC
    ``make views-sdc``                The integration SDC copied into the folder
    ``make views-manifest``           MANIFEST.txt, named by VIEWS_RUN (default
-                                     release-1.2, the release whose views are committed)
+                                     release-1.3, the release whose views are committed)
    ``make views-commit``             The text views and the manifest copied into the
                                      repository's views folder
    ================================  ==========================================================
@@ -109,46 +109,56 @@ check-bad-inputs`` gives it a folder without the LEF, which it must reject.
 3. Figures
 ==========
 
-The main figures of the block at release 1.2 are given below, from the
-whole sign-off run of R5r and the own checks of the same make run
-(*Release 1.2*). The layout figures equal those of release 1.1. The
-integration notes derive the chip's requirements from them.
+The main figures of the block at release 1.3 are given below, from the
+whole sign-off run of R6r and the own checks of the make run before it at
+commit c7925bb (*Release 1.3*). The integration notes derive the chip's
+requirements from them.
 
-.. table:: Figures of the block, release 1.2
+.. table:: Figures of the block, release 1.3
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
    Outline                                   259.2 x 129.6 um, R0 only
    Clock                                     1.0 GHz at SS in func, 200 MHz in shift
-   Setup slack at SS, func                   +162.4 ps (sign-off)
-   Hold slack at FF, func and shift          +11.4 ps (sign-off)
-   Clock insertion and skew at SS            286.0 ps and 70.7 ps over every sink
-   Allowed clock offset, east instance       +59.4 ps later, 530.2 ps earlier
+   Setup slack at SS, func                   +121.6 ps (sign-off)
+   Hold slack at FF, func and shift          +12.1 ps (sign-off)
+   Clock insertion and skew at SS            286.6 ps and 73.9 ps over every sink
+   Mean register clock arrival               258.3, 194.7 and 159.3 ps at SS, TT, FF
+                                             (views), the integration SDC's insertions
+   Allowed clock offset, east instance       +59.5 ps later, 501.7 ps earlier
    Latency                                   1,559 cycles, 9,354 for six
-   Power on the workload, TT (sign-off)      57.74 mW, 346.4 mW for six
-   Power in the Liberty views                41.64, 45.81 and 55.92 mW at SS, TT, FF,
-                                             SRAMs at 4 mW each
-   Static IR drop                            1.29% on VDD, 1.22% on VSS, limit 2%
-   Liberty views against the macro           within 5.1 ps at SS, TT and FF, under an
+   Power on the workload, TT (sign-off)      51.17 mW, 307.0 mW for six; clock
+                                             network 4.28 mW
+   Power in the Liberty views                46.81, 50.57 and 57.90 mW at SS, TT, FF,
+                                             SRAMs counted as in sign-off
+   Static IR drop                            1.05% on VDD, 0.92% on VSS, limit 2%
+   Liberty views against the macro           within 5.6 ps at SS, TT and FF, under an
                                              ideal ramp, the pair's slews and loads,
                                              the integration SDC and 300 ps with 80 fF
-   Pair with the views against flat          within 2.4 ps, every port class
+   Pair with the views against flat          within 2.7 ps, every port class
    Scan chains                               8, of 774, 774 and six times 773
                                              flip-flops
-   Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged
+   Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged;
+                                             29 under the release bars
    ========================================  ==========================================
 
 4. Open items
 =============
 
-Nothing stands on the pending list of the sign-off at release 1.2. The item
-below falls short of what was aimed for without breaking a limit, and the
+Nothing stands on the pending list of the sign-off at release 1.3. The items
+below fall short of what was aimed for without breaking a limit, and the
 integration notes list every known weakness with its figure (section 9).
 
-- The stream input registers are clocked 53 ps ahead of the mean of the port
-  registers at SS, more than the 35 ps set at the clock tree stage, and are
+- The stream input registers are clocked 36.2 ps ahead of the mean of the
+  other port registers at SS, on the specification's 35 ps, but they spread
+  over 22.6 ps, and the earliest 13 sit 52.1 ps before the mean register
+  clock, past the 50 ps within which sign-off holds port registers. They stay
   listed in the sign-off configuration as clocked apart.
+- The total power fell by 6.57 mW against a clock saving of 6.93 mW. The hold
+  buffers rose from 1,464 to 2,593 inside the larger clock leaves, and the
+  registers and logic took back 0.36 mW.
 
-The hold margin at FF, +9.7 ps at release 1.0, is +11.4 ps at releases 1.1
-and 1.2, over the +10 ps that the block keeps for the chip.
+The views of release 1.3 give other insertion delays than those of release
+1.2 (3.0, 9.0 and 12.9 ps less at SS, TT and FF), so a chip tree balanced to
+the release 1.2 views must be balanced again.

@@ -149,12 +149,13 @@ The checks have these limits:
 
 ``make check-bad-inputs`` (scripts/bad_inputs.sh, run by ``make signoff``)
 gives each own check one bad input made from the good one and fails unless
-the check rejects it. The 15 cases are: an RTL copy whose out_valid is never
+the check rejects it. The 16 cases are: an RTL copy whose out_valid is never
 reset, and one whose SRAM G1 is clocked on the falling edge (four-state run
 and its SRAM clock checks); one depth bit flipped in the chain run's expected
 output (chain); a final netlist with one chain broken by a scan input tied
-low (scan shift); the placed database, which has no clock tree (insertion and
-skew); a LEF with one east pin moved 36 nm (pin match); a netlist with every
+low (scan shift); the placed database, which has no clock tree, and the final
+database with the input register lead held to 80 ps in place of 35 ps
+(clock tree check); a LEF with one east pin moved 36 nm (pin match); a netlist with every
 LVT cell swapped for SLVT (SLVT share); FF views, and SS views for the pair,
 whose setup and hold tables are flattened to their value at the ideal ramp
 (views check, abutment); an FF view whose clk internal power is halved (power
@@ -167,7 +168,7 @@ at SS, where the release 1.1 views read the pair's scan_en setup 16.6 ps from
 flat; at FF the pair stays within 10 ps with them. The cases of the
 four-state run (out_valid), scan shift, clock tree, pin match and SLVT share
 were rejected from run R2 on (runs/r2_eco.rst), the others from the run that
-added them, and all 15 in the make run of release 1.2 (runs/release-1.2.rst).
+added them, and all 16 in the make run of release 1.3 (runs/release-1.3.rst).
 
 The power analysis behind the views (flow/scripts/views_power.tcl) fails when
 the workload's activity reaches fewer than 97% of the netlist's pins, and an

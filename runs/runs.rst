@@ -30,6 +30,12 @@ produce the figure.
    R4r   33152a5   Release run     +162.4    0       +11.4   -         0    29,928    4,588 um2
    R5v   045bf9c   Views           -         -       -       -         -    29,928    4,588 um2
    R5r   ee4a20e   Release run     +162.4    0       +11.4   -         0    29,928    4,588 um2
+   C3    19d3d7b   Clock tree      -1.7      -1.7    +9.1    -         -    28,633    4,366 um2
+   R6    19d3d7b   Detailed route  +38.3     0       -3.7    0         0    28,827    4,380 um2
+   R6e   19d3d7b   ECO round       +45.0     0       +9.5    0         0    -         -
+   R6f   19d3d7b   Last hold fix   +38.8     0       +12.1   0         0    30,249    4,526 um2
+   R6v   44c5432   Views           -         -       -       -         -    30,249    4,526 um2
+   R6r   833bbaa   Release run     +121.6    0       +12.1   -         0    30,249    4,526 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -49,6 +55,8 @@ power is the sign-off figure on the workload.
    R3r   1,209         958            286.2          71.1         57.7 mW
    R4r   1,464         958            286.0          70.7         57.7 mW
    R5r   1,464         958            286.0          70.7         57.7 mW
+   C3    994           530            302.1 (est.)   56.0 (est.)  -
+   R6r   2,593         530            286.6          73.9         51.2 mW
    ====  ============  =============  =============  ===========  ==========
 
 Records:
@@ -71,5 +79,9 @@ Records:
   (r4_hold.rst, release-1.1.rst).
 - R5v and R5r: the views of release 1.2, with tables over slew and load,
   area and power, written on R4's routed database in a clean clone, and the
-  release run (release-1.2.rst). The release run's figures are in
-  signoff.csv.
+  release run (release-1.2.rst).
+- C3 to R6r: the tree built for power from R5's placed database in a clean
+  clone, after eight trials at the clock tree stage (T1 to T8), then route,
+  ECO round, last hold repair, views and release run (release-1.3.rst). C3's
+  setup figure is the flow's scan_en path to a clock gate, which sign-off does
+  not time in func. The release run's figures are in signoff.csv.

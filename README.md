@@ -8,113 +8,120 @@ refined from eight neighbours that its guidance picks from the 7 x 7 window
 around it, with a bit-exact rounded division, edge replication at the stripe
 edges and re-injection of measured depth.
 
-![Routed layout, releases 1.1 and 1.2](runs/r4_route.png)
+![Routed layout and clock tree of release 1.3](runs/r6_clock.png)
 
-Release 1.2 is the routed design of release 1.1 (run R4), unchanged, with its
-hand-off views written again in run R5: Liberty tables over slew and load at
-SS, TT and FF, the die area and the block's power in every view, and the
-text views committed in views/. Its whole sign-off run gives **SIGNOFF PASS**
-with 28 checks passed, in both modes, func and shift, at SS, TT and FF, the
-committed views judged equal to those just built, and the run under the
-release bars gives **SIGNOFF PASS** with 29 checks, with nothing on the
-pending list (runs/release-1.2.rst). Every own check passes and rejects its
-bad input. Hold at FF is +11.4 ps, over the +10 ps that the block keeps for
-the chip.
+Release 1.3 (run R6) keeps the placed design of release 1.2 and builds the
+clock tree and everything after it again, with a tree built for power: leaf
+clusters of up to 40 registers, leaf buffers sized to their load in LVT, LVT
+BUFx12f above the leaves and LVT BUFx2 padding. The clock network takes 4.28
+mW of the workload's power at TT, against 11.21 mW at release 1.2, and the
+block 51.17 mW against 57.74 mW. The stream input registers are clocked 36.2
+ps before the mean of the other port registers at SS, on the specification's
+35 ps, but their earliest ones sit 2.1 ps too far from the mean register clock
+for sign-off, so they stay listed as clocked apart (open below). Its whole
+sign-off run gives **SIGNOFF PASS** with 28 checks passed, in both modes, func
+and shift, at SS, TT and FF, the committed views judged equal to those just
+built, and the run under the release bars gives **SIGNOFF PASS** with 29
+checks, with nothing on the pending list (runs/release-1.3.rst). Every own
+check passes and rejects its bad input. Hold at FF is +12.1 ps, over the +10
+ps that the block keeps for the chip.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured figure
-of release 1.2, with the run and commit that gave it. The layout is that of
-release 1.1. Sign-off figures are from the whole `signoff` run of release 1.2
-(run R5r at commit ee4a20e, runs/signoff.csv), which gave the figures of
-release 1.1 (R4r, commit 33152a5) again, and own-script figures from the own
-checks of the same make run.
+of release 1.3, with the run and commit that gave it. Sign-off figures are
+from the whole `signoff` run of release 1.3 (run R6r at commit 833bbaa,
+runs/signoff.csv), and own-script figures from the own checks of the same
+make run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | 0 ps slack | +162.4 ps (func), +3.44 ns (shift) | R5r sign-off, ee4a20e |
-| Hold at FF | 0 ps slack | +11.4 ps (func and shift); +19.9 ps at TT, +27.2 ps at SS | R5r sign-off, ee4a20e |
-| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 259.1 ps against 320 ps at FF | R5r sign-off, ee4a20e |
-| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R5r sign-off, ee4a20e |
-| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R5r sign-off, ee4a20e; `make chain` in CI, ee4a20e |
-| Clock insertion at SS | at most 350 ps | 286.0 ps over every sink, SRAMs included | own script, R5r, ee4a20e |
-| Clock skew at SS | at most 80 ps | 70.7 ps over every sink; port skew 13.0 ps (sign-off, input registers listed apart) | own script and sign-off, R5r, ee4a20e |
-| Static IR drop | 2% per rail | 1.29% VDD, 1.22% VSS | R5r sign-off, ee4a20e |
-| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R5r sign-off, ee4a20e |
-| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R5r sign-off, ee4a20e |
-| SLVT share | at most 28% of cells | 15.0% | own script, R5r, ee4a20e |
-| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port within 5.1 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (2.8 ps), the integration SDC's drivers and loads (2.6 ps) and 300 ps with 80 fF (5.1 ps) | own script, R5r, ee4a20e |
-| Two abutted instances, SS, TT and FF | setup and hold met | met flat and with the views; boundary hold +118.7 ps (SS), +82.4 ps (TT) and +59.4 ps (FF) flat, every port class with the views within 2.4 ps of flat | own script, R5r, ee4a20e |
-| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +11.4 ps at FF | own script, R5r, ee4a20e |
-| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own scripts, R5r, ee4a20e |
-| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains | own scripts, R5r, ee4a20e |
-| Cells | about 48,000 estimated | 27,284 after synthesis, 29,928 routed, 1,464 of them hold buffers | S1, 77b9b17; R5r, ee4a20e |
-| Line and branch coverage | 90% | 100% and 100% | R5r sign-off, ee4a20e |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R5r sign-off, ee4a20e |
-| Power | (recorded) | 57.7 mW on the workload at TT, 11.2 mW of it in the clock network; in the views 41.6, 45.8 and 55.9 mW at SS, TT and FF (SRAMs at 4 mW each) | R5r sign-off, ee4a20e; views R5v, 045bf9c |
-| Views' area and power | (hand-off) die area, power of the own analysis within 5% | area 33,592.3 um2 in every view; power and leakage within 0.01% of the analysis | own script, R5r, ee4a20e |
+| Setup at SS, 1.0 GHz | 0 ps slack | +121.6 ps (func), +3.39 ns (shift) | R6r sign-off, 833bbaa |
+| Hold at FF | 0 ps slack | +12.1 ps (func and shift); +19.3 ps at TT, +20.4 ps at SS | R6r sign-off, 833bbaa |
+| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 260.6 ps against 320 ps at SS | R6r sign-off, 833bbaa |
+| Clock pin slew at TT | at most 60 ps (sign-off) | 52.2 ps | R6r sign-off, 833bbaa |
+| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R6r sign-off, 833bbaa |
+| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R6r sign-off, 833bbaa; `make chain` in CI, 44c5432 |
+| Clock insertion at SS | at most 350 ps (320 ps for the block) | 286.6 ps over every sink, SRAMs included | own script, R6 make run, c7925bb |
+| Clock skew at SS | at most 80 ps | 73.9 ps over every sink; port skew 19.0 ps (sign-off, input registers listed apart) | own script, R6 make run, c7925bb; R6r sign-off, 833bbaa |
+| Input register lead at SS | 35 ps within 10 ps, port registers within 50 ps of the mean | 36.2 ps; earliest 13 input registers 52.1 ps before the mean, **missed**, listed apart | own script, R6 make run, c7925bb; R6 make run sign-off, c7925bb |
+| Clock network power at TT | at most 7.5 mW | 4.28 mW (11.21 mW at release 1.2) | R6r sign-off, 833bbaa |
+| Static IR drop | 2% per rail | 1.05% VDD, 0.92% VSS | R6r sign-off, 833bbaa |
+| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R6r sign-off, 833bbaa |
+| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R6r sign-off, 833bbaa |
+| SLVT share | at most 28% of cells | 11.7% | own script, R6 make run, c7925bb |
+| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (1.7 ps), the integration SDC's drivers and loads (1.4 ps) and 300 ps with 80 fF (5.6 ps) | own script, R6 make run, c7925bb |
+| Two abutted instances, SS, TT and FF | setup and hold met | met flat and with the views; boundary hold +142.1 ps (SS), +89.6 ps (TT) and +59.5 ps (FF) flat, every port class with the views within 2.7 ps of flat | own script, R6 make run, c7925bb |
+| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +12.1 ps at FF | own script, R6 make run, c7925bb |
+| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own script, R6 make run, c7925bb |
+| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains | own script, R6 make run, c7925bb |
+| Cells | about 48,000 estimated | 27,284 after synthesis, 30,249 routed, 2,593 of them hold buffers (1,464 at release 1.2) | S1, 77b9b17; R6, 19d3d7b |
+| Line and branch coverage | 90% | 100% and 100% | R6r sign-off, 833bbaa |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R6r sign-off, 833bbaa |
+| Power | (recorded) | 51.17 mW on the workload at TT (57.74 mW at release 1.2); in the views 46.81, 50.57 and 57.90 mW at SS, TT and FF, SRAMs counted as in sign-off | R6r sign-off, 833bbaa; views R6v, 44c5432 |
+| Views' area and power | die area, power of the own analysis within 5% | area 33,592.3 um2 in every view; power and leakage within 0.00% of the analysis | own script, R6 make run, c7925bb |
 
 The RTL is frozen at commit 77b9b17 (NEIGHBORS = 8, L = 1,559, 3,735 um2 of
 standard cells, outline 259.2 x 129.6 um).
 
-## Closed and open at 1.2
+## Closed and open at 1.3
 
-Closed at 1.2 (figures of R5r):
+Closed at 1.3 (figures of R6r):
+
+- Clock network power: 4.28 mW at TT on the workload, against 11.21 mW and the
+  target of 7.5 mW. The tree is built for power: builder leaves merged into
+  leaves of up to 40 registers within 30 um, leaf buffers the smallest LVT
+  buffer that keeps 60 ps at SS, LVT BUFx12f above the leaves, LVT BUFx2
+  padding and no dummy loads. The clock buffers fell from 958 SLVT BUFx12 to
+  530 (runs/release-1.3.rst, with the breakdown by level and branch before
+  and after from `make clock-power`). Insertion stays at 286.6 ps and skew at
+  73.9 ps, under 320 ps and 80 ps.
+- The SRAMs are counted in the Liberty views as sign-off counts them, their
+  Liberty power plus 4 mW each, so six views add up to what six blocks sign
+  off (50.57 mW at TT in the views, 51.17 mW in sign-off).
+- The input register lead is set on the mean of the other port registers and
+  shown by the clock tree check: 36.2 ps at SS on extracted parasitics,
+  against 35 ps within 10 ps.
+
+Closed at 1.2 and standing at 1.3:
 
 - Liberty views at the slews and loads that a chip presents: setup and hold
   are tables over the clk and pin transitions (0 to 320 ps), clock-to-output
   over the clk transition and the load (0 to 92 fF), each point measured on
-  the routed macro. The views check now compares every port class under four
-  port conditions, and the pair check holds every port class to 10 ps of
-  flat; both reject views flattened back to the ideal ramp.
-- Area and power in the views: the cell area is the die, and each view
-  carries the leakage and the workload's dynamic power at its corner, from
-  an own power analysis of the netlist with the workload's activity, read
-  back by `make check-power`.
-- The per-corner constraint records moved from the top of the views folder
-  into logs/, each marked as not for timing.
-- The text views of the release (LEF, six Liberty files, integration SDC,
-  scan chain list, manifest) are committed in views/, each with its source
-  commit and run on its first line, and the sign-off run compares the LEF and
+  the routed macro, with area and power in every view. The text views of the
+  release are committed in views/, and the sign-off run compares the LEF and
   Liberty files with those it has just built.
 
-Closed at 1.1 and standing at 1.2:
-
-- Hold at FF: +11.4 ps in both modes, against +9.7 ps at 1.0, from a last
-  hold repair whose margin covers what the data reroute after it takes
-  (runs/r4_hold.rst). The ECO round and the last hold repair are two flow
-  stages with one shared procedure.
-- One instance timed with the handed-off integration SDC, in func and shift
-  at SS, TT and FF, is an own check (`make check-integration`, in
-  `make signoff`), and the abutted pair is timed at TT too.
-
-Closed at 1.0 and standing at 1.2:
+Closed at 1.1 and 1.0 and standing at 1.3:
 
 - Sign-off: SIGNOFF PASS in both modes at SS, TT and FF, with nothing on the
   pending list, and every own check passes and rejects its bad input.
-- Hold buffers by cause: 1,464 (1,209 at 1.0) against 9,161 in R2, after the
-  scan chains were stitched again in clock leaf order, the hold margin was
-  set to the chip's 10 ps plus 1 ps and the HB delay cells were freed for
-  hold repair (runs/r3_closure.rst); the 255 added at 1.1 are the last
-  repair's margin of 13 ps.
-- Clock tree: about 286 ps of insertion at SS against 339.1 ps in R2, with
-  SLVT buffers, the clock gates beside their branch roots and no padding past
-  the slowest branch.
-- Liberty views: early and late views per corner (runs/views_attempts.rst).
-- Abutment: pin match, the seam in the GDS and the pair timing.
-- Hand-off: `make views` with early and late Liberty, both netlists, SPEF,
+- Hold buffers by cause (runs/r3_closure.rst), a last hold repair whose
+  margin covers what the data reroute after it takes (runs/r4_hold.rst), and
+  one instance timed with the handed-off integration SDC in func and shift at
+  SS, TT and FF.
+- Abutment: pin match, the seam in the GDS and the pair timing at SS, TT and
+  FF. Hand-off: `make views` with early and late Liberty, both netlists, SPEF,
   the integration SDC, the scan chain list and a manifest (doc/release.rst,
   doc/integration.rst). The chain of six instances runs in CI.
 
-Open at 1.2:
+Open at 1.3:
 
-- The stream input registers are clocked about 53 ps ahead of the mean of
-  the port registers at SS, more than planned, and are listed in the sign-off
-  configuration as clocked apart for pin timing. Setting their lead on
-  extracted parasitics needs the clock tree stage and everything after it
-  run again; it was not run.
+- The stream input registers are still listed in the sign-off configuration
+  as clocked apart. Their mean lead is on target, but they spread over
+  22.6 ps, and the earliest 13 sit 52.1 ps before the mean register clock at
+  SS, 2.1 ps past the 50 ps within which sign-off holds port registers (first
+  sign-off run of R6). Padding the earliest input leaves needs a new tree and
+  route, which was not run.
+- The total power fell by 6.57 mW, 0.36 mW less than the clock saving of
+  6.93 mW, so the hold buffers and logic took back 5% of it: registers
+  +0.14 mW and logic +0.23 mW. The hold buffers rose from 1,464 to 2,593,
+  mostly on scan links (1,133) and shift paths (1,002) inside the larger
+  leaves, where the last hold repair's 13 ps margin now catches 1,219
+  endpoints. A second attempt (leaves balanced on hold, or chains stitched
+  across fewer leaf pairs) was not run.
 - The weaknesses of section 9 of the integration notes, among them a static
-  IR analysis only, a DRC deck run on 68 of 338 windows and LVS by tracing.
+  IR analysis only, a DRC deck run on part of the die and LVS by tracing.
 
 ## Tools
 
@@ -141,26 +148,28 @@ it must reject, and `make views-manifest`, which lists every view with its
 checksum. `make signoff SIGNOFF_FLAGS="--record --release" VIEWS_RUN=name`
 judges under the release bars, writes runs/signoff.csv and names the run in
 the views. `make views-commit` copies the text views into views/, which the
-sign-off run compares with those it builds. From a clean checkout,
-`make signoff` took 206 minutes at 8 threads for release 1.1, most of it in
-the detailed routes of the route stage, the ECO round and the last hold
-repair. The views stage of release 1.2, with its workload simulation and
-measured tables, takes 14 minutes, 10 more than that of release 1.1 (run
-R5v), and the sign-off run with every own check 27 minutes (run R5r). Other targets are `make cases`,
-`make bench`, `make chain`, `make synth`, `make place`, `make cts`,
+sign-off run compares with those it builds. From a clean checkout, `make
+signoff` took 206 minutes at 8 threads for release 1.1, most of it in the
+detailed routes of the route stage, the ECO round and the last hold repair. At
+release 1.3 the stages from the clock tree to the GDS took 142 minutes, the
+views stage 13 minutes and the sign-off run with every own check 28 minutes
+(run R6). `make clock-power` reports the clock network's power at TT by level,
+branch and cell, with the clock wires by layer. Other targets are `make
+cases`, `make bench`, `make chain`, `make synth`, `make place`, `make cts`,
 `make route`, `make eco` (the ECO round and the last hold repair), `make gds`
 and `make buffer-report`. Build products go to `build/`.
 
 Own checks stand in where the command does not measure a target: clock
-insertion and skew over every sink (scripts/clock_tree_check.tcl), the SLVT
-share, the east and west pin match on the LEF, the seam of two abutted
-instances in the GDS, the Liberty views against the routed macro, the power
-and area of the views, two abutted instances timed flat and with the views,
-one instance timed with the integration SDC, the four-state simulation, the
-scan shift simulation and the chain of six instances. The pin match, the seam
-check and the pair timing together show that instances abut: pins meet on the
-LEF and on the mask, the supply straps join, and the stream paths across the
-seam meet setup and hold at SS, TT and FF both flat and with the views.
+insertion and skew over every sink and the lead of the stream input registers
+(scripts/clock_tree_check.tcl), the SLVT share, the east and west pin match on
+the LEF, the seam of two abutted instances in the GDS, the Liberty views
+against the routed macro, the power and area of the views, two abutted
+instances timed flat and with the views, one instance timed with the
+integration SDC, the four-state simulation, the scan shift simulation and the
+chain of six instances. The pin match, the seam check and the pair timing
+together show that instances abut: pins meet on the LEF and on the mask, the
+supply straps join, and the stream paths across the seam meet setup and hold
+at SS, TT and FF both flat and with the views.
 
 ## Layout of the repository
 
