@@ -44,17 +44,6 @@ output_ns = [0.0, 0.35]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
-# The registers behind the stream inputs are clocked ahead of the rest on
-# purpose: the neighbour's output may change right after the mean register
-# clock, and an input register clocked late would need hold delay on every
-# input. In R6 they sit 36.2 ps before the mean of the other port registers,
-# but they spread over 22.6 ps, and the earliest 13 are up to 52.1 ps before
-# the mean register clock at SS, past the 50 ps within which sign-off holds
-# port registers.
-[[timing.offset]]
-name   = ["u_frontend.front_*"]
-reason = "stream input registers clocked early for hold at the abutted boundary"
-
 # ============================================================================
 # Macros
 # ============================================================================

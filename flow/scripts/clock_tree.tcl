@@ -676,6 +676,104 @@ proc port_register_lead {arrivals} {
   return [list [expr {$reference - [mean $input_times]}] $reference $input_times $other_times]
 }
 
+# Mean arrival over every register clock pin, from which sign-off counts the
+# port budgets
+proc register_mean {arrivals} {
+  set times {}
+  dict for {iterm time} $arrivals {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend times $time
+    }
+  }
+  return [mean $times]
+}
+
+# Mean arrival of the stream input registers on one leaf
+proc input_mean {arrivals leaf registers} {
+  set times {}
+  foreach iterm [[output_net $leaf] getITerms] {
+    if {[$iterm getInst] in $registers && [dict exists $arrivals $iterm]} {
+      lappend times [dict get $arrivals $iterm]
+    }
+  }
+  if {![llength $times]} {
+    error "no stream input register on [$leaf getName]"
+  }
+  return [mean $times]
+}
+
+# Takes out the delay buffer right in front of an input pin
+proc unpad {iterm} {
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  set inst [$driver getInst]
+  if {![string match clk_delay* [$inst getName]]} {
+    error "[$inst getName] in front of [[$iterm getInst] getName] is no delay buffer"
+  }
+  set source [[$inst findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  $iterm connect $source
+}
+
+# Sets each input leaf on the goal by the mean arrival of its input
+# registers. Whole delay buffers come first, never past the goal. The rest,
+# under one buffer's delay, is made up by one more delay buffer in LVT or
+# SLVT or none, and by the leaf buffer in LVT or SLVT, whichever of the six
+# lands nearest. Returns the arrival of each leaf.
+proc tune_input_leaves {leaves goal step} {
+  set registers [input_registers]
+  set arrivals [sink_arrivals]
+  foreach leaf $leaves {
+    set count [expr {int(floor(($goal - [input_mean $arrivals $leaf $registers]) / $step))}]
+    if {$count > 0} {
+      pad [clock_input $leaf] $count
+    }
+  }
+  detailed_placement
+
+  set pads {{} BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
+  set results {}
+  foreach leaf $leaves {
+    set master [[$leaf getMaster] getName]
+    set flavours [list $master]
+    regsub {_L$} $master _SL faster
+    if {$faster ne $master && [[ord::get_db] findMaster $faster] ne "NULL"} {
+      lappend flavours $faster
+    }
+    set best {}
+    foreach flavour $flavours {
+      replace_cell [$leaf getName] $flavour
+      foreach pad_cell $pads {
+        if {$pad_cell ne ""} {
+          drive_from [[clock_input $leaf] getNet] [list [clock_input $leaf]] clk_delay \
+            [centre $leaf] $pad_cell
+        }
+        set time [input_mean [sink_arrivals] $leaf $registers]
+        if {$pad_cell ne ""} {
+          unpad [clock_input $leaf]
+        }
+        set error [expr {abs($time - $goal)}]
+        if {![llength $best] || $error < [lindex $best 0]} {
+          set best [list $error $flavour $pad_cell $time]
+        }
+      }
+    }
+    lassign $best error flavour pad_cell time
+    replace_cell [$leaf getName] $flavour
+    if {$pad_cell ne ""} {
+      drive_from [[clock_input $leaf] getNet] [list [clock_input $leaf]] clk_delay \
+        [centre $leaf] $pad_cell
+    }
+    puts [format "  %-40s %-22s pad %-20s %7.1f ps" [$leaf getName] $flavour \
+      [expr {$pad_cell eq "" ? "none" : $pad_cell}] $time]
+    dict set results [$leaf getName] $time
+  }
+  detailed_placement
+  return $results
+}
+
 proc mean {values} {
   set sum 0.0
   foreach value $values {

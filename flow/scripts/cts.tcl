@@ -163,9 +163,10 @@ set delay_step   22.0
 
 # Input registers are clocked early, because the stream budget counts from
 # the mean register clock and the neighbour's data may change right after it.
-# The lead is set on the estimate a little under the specification's 35 ps,
-# which is judged on extracted parasitics.
-set input_lead 30.0
+# Sign-off holds every port register within 50 ps of the mean. The lead is
+# set on the estimate under the specification's 35 ps, because the extracted
+# tree of run R6 added 7.6 ps to it.
+set input_lead 26.0
 set input_leaves [input_register_leaves]
 puts "Input register leaves: [llength $input_leaves]"
 
@@ -186,10 +187,12 @@ foreach head $branches {
   }
   lappend [expr {$holds_inputs ? "input_branches" : "other_branches"}] $head
 }
+# Branches with input registers stay a step further ahead, so that their
+# input leaves can be set on the lead below
 set target [slowest $other_branches]
 for {set round 0} {$round < 2} {incr round} {
   set added [balance $other_branches $target $delay_step]
-  incr added [balance $input_branches [expr {$target - $input_lead}] $delay_step]
+  incr added [balance $input_branches [expr {$target - $input_lead - $delay_step}] $delay_step]
   puts [format "Branch balance %d: target %.1f ps, %d delay buffers" $round $target $added]
   detailed_placement
 }
@@ -202,19 +205,25 @@ foreach head $branches {
     }
   }
 }
-# The input leaves are padded last, up to the lead before the mean of the
-# other port registers, to the nearest step
 for {set round 0} {$round < 2} {incr round} {
   set added [balance $leaves $target $delay_step]
-  detailed_placement
-  lassign [port_register_lead [sink_arrivals]] lead reference
-  incr added [balance $input_leaves [expr {$reference - $input_lead}] $delay_step 0.5]
-  puts [format "Leaf balance %d: target %.1f ps, input lead %.1f ps before %.1f ps, %d delay buffers" \
-    $round $target $lead $reference $added]
+  puts [format "Leaf balance %d: target %.1f ps, %d delay buffers" $round $target $added]
   detailed_placement
 }
-lassign [port_register_lead [sink_arrivals]] lead reference
-puts [format "Input lead %.1f ps before the other port registers at %.1f ps" $lead $reference]
+
+# The input leaves come last, set on the lead before the mean register clock.
+# Whole delay buffers left them up to 22 ps apart in run R6, which put the
+# earliest input registers 52 ps before the mean.
+set mean_clock [register_mean [sink_arrivals]]
+puts [format "Input leaves on %.1f ps, %.1f ps before the mean register clock" \
+  [expr {$mean_clock - $input_lead}] $input_lead]
+tune_input_leaves $input_leaves [expr {$mean_clock - $input_lead}] $delay_step
+set arrivals [sink_arrivals]
+lassign [port_register_lead $arrivals] lead reference inputs
+puts [format "Input registers %.1f to %.1f ps, mean register clock %.1f ps,\
+  %.1f ps before the other port registers at %.1f ps" \
+  [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] \
+  [register_mean $arrivals] $lead $reference]
 estimate_parasitics -placement
 
 puts "\nClock tree before repair at SS\n"

@@ -21,10 +21,13 @@ file mkdir $report_dir
 # The block keeps +10 ps of hold at every corner on its own timing, the
 # margin that the chip has on flat timing. Routing the data nets again took
 # up to 1.3 ps from a repaired path (run R3: +11.0 ps on the repair's
-# estimate, +9.7 ps routed), so the repair margin lies 3 ps above the target.
-# A second round runs only where the routed result misses the target.
+# estimate, +9.7 ps routed), so the repair margin lies 1.5 ps above the
+# target. A scan link or shift path inside one leaf has about 12 ps without
+# a buffer. After the ECO round of run R6, 1,219 endpoints lay under 13 ps
+# and 71 under 11.5 ps, and the repair at 13 ps gave each of the 1,219 a delay
+# cell. A second round runs only where the routed result misses the target.
 set hold_target     10
-set hold_fix_margin 13
+set hold_fix_margin 11.5
 set hold_fix_rounds 2
 
 open_routed 6_eco.odb $flow_build/6_eco.spef

@@ -34,10 +34,15 @@ estimate_parasitics -global_routing
 
 # The repair of the tree stage leaves scan_en short at the clock gates once
 # the wires are known. Only the flow constraints time that path at 1 GHz.
+# Hold takes the HB delay cells, as after the tree. Without them the repair of
+# run R6 put in 191 BUFx2, at 0.72 uW each on the workload at TT against
+# 0.19 uW for an HB4xp67.
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
   repair_timing -setup
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin 10
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
   estimate_parasitics -global_routing
