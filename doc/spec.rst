@@ -400,8 +400,11 @@ The registers behind the stream inputs are clocked 35 ps (SS, on extracted
 parasitics, within 10 ps) before the mean of the other port registers. The
 stream budget counts from the mean register clock, and the neighbour's
 output may change right after it, so an input register clocked late needs
-hold delay on every input. The port registers stay within the 50 ps that
-sign-off allows around their mean.
+hold delay on every input. Each leaf of input registers is set on the lead
+by itself, with whole delay buffers and then the flavour of the leaf buffer
+and of one more delay buffer, so that the input registers spread over a few
+picoseconds and every port register stays within the 50 ps that sign-off
+allows around the mean register clock.
 
 LVT is the main flavour. SLVT is used only where timing needs it (the trunk
 and repair), and is at most 28% of the cells.

@@ -93,9 +93,9 @@ set clock_cells 0
 set branches [rebuild_trunk 0.66]
 
 # Leaves are sized by load and distance. A register clock pin is 0.46 fF at
-# SS, and 40 of them within 30 um come to about 40 fF with their wire, which
-# an LVT BUFx8 drives within the transition target of the sizing below. The
-# builder's leaves hold 8 to 12 registers, each on an SLVT BUFx12, and took
+# SS, and 40 of them spread over 30 um come to about 42 fF with their wire,
+# which only the LVT BUFx12f drives within the transition target of the
+# sizing below (50 ps, where a BUFx8 gives 71 ps). The builder's leaves hold 8 to 12 registers, each on an SLVT BUFx12, and took
 # 40% of the clock power inside their buffers.
 set leaf_sinks    40
 set leaf_diameter 30.0
