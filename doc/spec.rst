@@ -400,14 +400,16 @@ The registers behind the stream inputs are clocked 35 ps (SS, on extracted
 parasitics, within 10 ps) before the mean of the other port registers. The
 stream budget counts from the mean register clock, and the neighbour's
 output may change right after it, so an input register clocked late needs
-hold delay on every input. Each leaf of input registers is set on the lead
-by itself, with whole delay buffers and then the flavour of the leaf buffer
-and of one more delay buffer, so that the input registers spread over a few
-picoseconds and every port register stays within the 50 ps that sign-off
-allows around the mean register clock.
+hold delay on every input. Each leaf of input registers is padded by itself
+with whole LVT BUFx2 buffers, and may then take the SLVT twin of its buffer
+and one more LVT or SLVT BUFx2, so that the mean clock of its input
+registers lands 26 ps before the mean register clock on the placement
+estimate. Every port register must stay within the 50 ps that sign-off
+allows around the mean register clock, and the tree stage stops where an
+input register is more than 36 ps before it on the estimate.
 
-LVT is the main flavour. SLVT is used only where timing needs it (the trunk
-and repair), and is at most 28% of the cells.
+LVT is the main flavour. SLVT is used only where timing needs it (the trunk,
+the input leaves and repair), and is at most 28% of the cells.
 
 9. Budgets
 ==========

@@ -93,10 +93,11 @@ set clock_cells 0
 set branches [rebuild_trunk 0.66]
 
 # Leaves are sized by load and distance. A register clock pin is 0.46 fF at
-# SS, and 40 of them spread over 30 um come to about 42 fF with their wire,
-# which only the LVT BUFx12f drives within the transition target of the
-# sizing below (50 ps, where a BUFx8 gives 71 ps). The builder's leaves hold 8 to 12 registers, each on an SLVT BUFx12, and took
-# 40% of the clock power inside their buffers.
+# SS, and 40 of them spread over 30 um come to about 42 fF with their wire.
+# Only the LVT BUFx12f drives that within the 60 ps target of the sizing
+# below (50 ps, where a BUFx8 gives 71 ps). The builder's leaves hold 8 to 12
+# registers, each on an SLVT BUFx12, and took 40% of the clock power inside
+# their buffers.
 set leaf_sinks    40
 set leaf_diameter 30.0
 puts "Leaf merge: [merge_leaves $branches $leaf_sinks $leaf_diameter] leaves removed"
@@ -220,10 +221,19 @@ puts [format "Input leaves on %.1f ps, %.1f ps before the mean register clock" \
 tune_input_leaves $input_leaves [expr {$mean_clock - $input_lead}] $delay_step
 set arrivals [sink_arrivals]
 lassign [port_register_lead $arrivals] lead reference inputs
+set mean_clock [register_mean $arrivals]
+set earliest [tcl::mathfunc::min {*}$inputs]
 puts [format "Input registers %.1f to %.1f ps, mean register clock %.1f ps,\
   %.1f ps before the other port registers at %.1f ps" \
-  [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] \
-  [register_mean $arrivals] $lead $reference]
+  $earliest [tcl::mathfunc::max {*}$inputs] $mean_clock $lead $reference]
+
+# Extraction put the earliest input register of run R6 about 13 ps further
+# from the mean register clock than the estimate, and sign-off allows 50 ps
+set input_spread_limit 36.0
+if {$mean_clock - $earliest > $input_spread_limit} {
+  error [format "input register %.1f ps before the mean register clock, over %.1f ps" \
+    [expr {$mean_clock - $earliest}] $input_spread_limit]
+}
 estimate_parasitics -placement
 
 puts "\nClock tree before repair at SS\n"
