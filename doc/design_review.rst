@@ -4,10 +4,11 @@ Kortrijk-SPN design review
 
 The plan was reviewed against the requirements before design work started, and
 again later by a second reading of the plan. The clock tree of release 1.3 was
-reviewed the same way (R9 to R12), on the tree stage of run R6. Each finding
-was worked as a concrete case. The table gives each case, its severity, the
-fix or the reason for none, and the testbench run or flow run that covers it.
-The run names are the ``+test`` names of the testbench.
+reviewed the same way (R9 to R12), on the tree stage of run R6, and so were
+its input leaf setting and hold margins (R13 to R15), on the scripts of run
+R7. Each finding was worked as a concrete case. The table gives each case,
+its severity, the fix or the reason for none, and the testbench run or flow
+run that covers it. The run names are the ``+test`` names of the testbench.
 
 1. Findings
 ===========
@@ -75,10 +76,23 @@ The findings and their fixes are listed below.
          ps. The input register search stops at the reset
          gate in front of front_valid, which gets no lead
    R12   The tree stage's comment says that an LVT BUFx8     Low       The candidate list reaches the BUFx12f, so the tree   R6 clock slew (sign-off)
-         drives a leaf of 40 registers within 30 um inside             is sized right. The comment is to be corrected at
-         60 ps. At the full spread (42.5 fF at SS) a BUFx8             the next change of the tree stage, since any change
-         gives 71 ps, and only the BUFx12f meets 60 ps (50             of it builds the tree again
+         drives a leaf of 40 registers within 30 um inside             is sized right. The comment was corrected with the
+         60 ps. At the full spread (42.5 fF at SS) a BUFx8             input leaf change of R7
+         gives 71 ps, and only the BUFx12f meets 60 ps (50
          ps)
+   R13   An LVT BUFx6f input leaf with 6.4 ps left after     Medium    The tree stage stops where an input register is more  R7 tree stage log, sign-off
+         its whole delay buffers can move by about -6, 0,              than 36 ps before the mean register clock on the      port skew
+         +13, +17, +18 or +23 ps, so it lands 6.4 ps off               estimate. Fills of two delay buffers were not added
+         the goal, and two leaves can sit 13 to 17 ps apart
+         on the estimate
+   R14   Input branches are padded with an overshoot of      Medium    A late leaf shortens the lead, which the clock tree   Clock tree check, R7
+         0.3, so an input leaf can start up to 6.6 ps after            check holds at 35 ps within 10 ps. An early one
+         its goal, where only its SLVT twin (5 to 7.6 ps)              meets the stop of R13. Input branches with no
+         can take it back, and the stage only prints it                overshoot were not tried
+   R15   The last hold repair's margin of 11.5 ps leaves     Low       A second round runs where the routed result misses    R7 last hold repair, sign-off
+         1.5 ps for the data reroute after it, which took              +10 ps, at the same margin                            hold at FF
+         1.3 ps from one path in R3 and gave 0.4 ps to the
+         same path in R4
    ====  ==================================================  ========  ====================================================  ==============================
 
 2. Smaller concerns
