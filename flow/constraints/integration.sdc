@@ -106,9 +106,9 @@ set_load 10 $scan_outputs
 # kortrijk_spn_insertion set beforehand replaces them.
 # corner  insertion
 set kortrijk_spn_insertions {
-  ss      258.3
-  tt      194.7
-  ff      159.3
+  ss      257.2
+  tt      193.7
+  ff      158.4
 }
 if {![dict exists $kortrijk_spn_insertions $kortrijk_spn_corner]} {
   error "integration.sdc: kortrijk_spn_corner is '$kortrijk_spn_corner', not ss, tt or ff"
