@@ -6,14 +6,14 @@ Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
 port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. Release 1.3 is run R6, which keeps the
+below names the run that gave it. Release 1.3 is run R7, which keeps the
 placed database of release 1.2 and builds the clock tree and every later
-stage again, recorded in *Release 1.3*. Releases 1.2 (run R5), 1.1 (run R4)
-and 1.0 (run R3) are recorded in *Release 1.2*, *Release 1.1* and *Release
-1.0*, and their layout runs in *R4: last hold repair with a margin for the
-reroute* and *R3: hold repair by cause and a shallower clock tree*. Figures
-marked R2 come from the earlier run of commit 2ee9bab and were not measured
-again.
+stage again, recorded in *Release 1.3* with its first build, run R6.
+Releases 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are recorded in
+*Release 1.2*, *Release 1.1* and *Release 1.0*, and their layout runs in *R4:
+last hold repair with a margin for the reroute* and *R3: hold repair by cause
+and a shallower clock tree*. Figures marked R2 come from the earlier run of
+commit 2ee9bab and were not measured again.
 
 1. Placement
 ============
@@ -92,31 +92,31 @@ tree as the min_clock_tree_path and max_clock_tree_path arcs of clk, which a
 clock tree tool can take as the pin's insertion delay. Since release 1.2 these
 arcs are tables over the transition at clk: each entry is the ideal-ramp
 figure below, moved by the change of the mean register arrival with that
-transition (+31.6 ps at 320 ps at SS), because a slower clk edge delays only
+transition (+31.5 ps at 320 ps at SS), because a slower clk edge delays only
 the root of the tree.
 
 .. table:: Clock arrival inside one instance, release 1.3
 
    ======  ==================  ==================  =========================
    Corner  Mean at registers,  Mean at registers,  clk arcs of the late
-           views' SPEF (R6v)   sign-off run (R6r)  view, rise, min to max
+           views' SPEF (R7v)   sign-off run (R7r)  view, rise, min to max
    ======  ==================  ==================  =========================
-   SS      258.3 ps            264.8 ps            201.6 to 288.7 ps
-   TT      194.7 ps            199.4 ps            160.7 to 217.6 ps
-   FF      159.3 ps            162.6 ps            138.3 to 179.1 ps
+   SS      257.2 ps            263.7 ps            207.0 to 287.6 ps
+   TT      193.7 ps            198.3 ps            163.7 to 216.2 ps
+   FF      158.4 ps            161.7 ps            140.0 to 177.1 ps
    ======  ==================  ==================  =========================
 
 The first column is measured with the netlist and SPEF of the views and is
 the insertion delay that the integration SDC uses (section 6). The sign-off
 run extracts its own parasitics. At release 1.2 the means were 261.3, 203.7
 and 172.2 ps, so a chip tree balanced to those views must be balanced again.
-Over every sink, SRAM clock pins included, the insertion at SS is 286.6 ps
+Over every sink, SRAM clock pins included, the insertion at SS is 285.4 ps
 against the block's limit of 320 ps (30 ps of the specification's 350 ps are
-kept for the chip's own tree), and the skew is 73.9 ps against 80 ps (clock
-tree check, R6). The skew is mostly the 147 stream input registers found
-behind the inputs, which are clocked 36.2 ps ahead of the mean of the other
+kept for the chip's own tree), and the skew is 66.6 ps against 80 ps (clock
+tree check, R7). The skew is mostly the 147 stream input registers found
+behind the inputs, which are clocked 36.6 ps ahead of the mean of the other
 port registers on purpose, so that the neighbour's output can change right
-after the clock. They spread from 212.8 to 235.4 ps at SS.
+after the clock. They spread from 218.8 to 234.4 ps at SS.
 
 The block was timed with clk driven by a BUFx2_ASAP7_75t_L, which gives an
 edge of 13.2 ps at SS into the pin's 1.3 fF (R2). A slower edge at the pin adds
@@ -138,23 +138,24 @@ instance's.
    ==========================  ===========  ====================================
    Offset                      Limit        Set by
    ==========================  ===========  ====================================
-   East instance later         +59.5 ps     Boundary hold at FF (front_guide[34]
+   East instance later         +59.2 ps     Boundary hold at FF (front_guide[34]
                                             of the east instance)
-   East instance earlier       -501.7 ps    Boundary setup at SS (gate_enable
+   East instance earlier       -512.1 ps    Boundary setup at SS (gate_enable
                                             of the east instance)
    ==========================  ===========  ====================================
 
 The pair was timed flat, with the netlist and SPEF of each instance, at SS, TT
-and FF (``make check-abutment``, R6 make run). At TT its boundary paths allow
-+89.6 ps (hold) and -639.7 ps (setup), inside the limits above. At release
-1.2 the limits were +59.4 and -530.2 ps. On the R2 pair, timing it with the
+and FF (``make check-abutment``, R7 make run). At TT its boundary paths allow
++89.1 ps (hold) and -644.7 ps (setup), inside the limits above. In the first
+build of release 1.3 (R6) the limits were +59.5 and -501.7 ps, and at
+release 1.2 +59.4 and -530.2 ps. On the R2 pair, timing it with the
 east clock shifted by the limits of
 that run left +0.6 ps of hold and +0.2 ps of setup, which shows that the
 slack moves one for one with the offset. That trial was not repeated on the
 release views. Timed with the Liberty views instead, every port class of the
 pair (boundary, outer stream inputs and outputs, rst_n, scan_en, scan_in and
-scan_out) reads within 2.7 ps of flat in setup and hold at SS, TT and FF
-(``make check-abutment``, R6 make run). The limits already hold the block's
+scan_out) reads within 2.6 ps of flat in setup and hold at SS, TT and FF
+(``make check-abutment``, R7 make run). The limits already hold the block's
 clock uncertainty (30 ps setup, 10 ps hold) and its 5% on-chip variation, but
 not the chip's own uncertainty or the variation on its clock wires, which the
 chip must subtract from them. A
@@ -226,26 +227,27 @@ The activity is the testbench's workload run, one random stripe of 512 x 64
 pixels over 34.3 us, during which the pipeline clock runs throughout. The
 breakdown by group is that of the power report.
 
-.. table:: Power on the workload, release 1.3 (R6r), with release 1.2
+.. table:: Power on the workload, release 1.3 (R7r), with release 1.2
 
    =====================  ============  ==============  =========  ============
    Group                  One instance  Six instances   Share      Release 1.2
    =====================  ============  ==============  =========  ============
-   Clock network          4.28 mW       25.7 mW         8.4%       11.21 mW
-   Registers              11.99 mW      72.0 mW         23.4%      11.85 mW
-   SRAM                   27.92 mW      167.5 mW        54.6%      27.92 mW
-   Logic                  6.98 mW       41.9 mW         13.6%      6.75 mW
-   Total                  51.17 mW      307.0 mW        100%       57.74 mW
+   Clock network          4.27 mW       25.6 mW         8.4%       11.21 mW
+   Registers              11.99 mW      72.0 mW         23.6%      11.85 mW
+   SRAM                   27.92 mW      167.5 mW        54.8%      27.92 mW
+   Logic                  6.73 mW       40.4 mW         13.2%      6.75 mW
+   Total                  50.91 mW      305.5 mW        100%       57.74 mW
    =====================  ============  ==============  =========  ============
 
 Leakage is 0.58 mW of each instance's total. The SRAM row is an estimate. The
 SRAM's Liberty gives 11.92 mW for the four SRAMs, and the sign-off
 configuration adds the specification's 4 mW for each SRAM, 16.0 mW in all. The
 activity comes from a simulation without cell delays, so glitch power is left
-out. The supply current at 0.70 V is 73.1 mA per instance and 439 mA for six.
-The clock network fell by 6.93 mW with the tree of release 1.3, and the
-total by 6.57 mW, because the registers and the logic, with 1,129 more hold
-buffers, rose by 0.36 mW.
+out. The supply current at 0.70 V is 72.7 mA per instance and 436 mA for six.
+The clock network fell by 6.94 mW with the tree of release 1.3, and the
+total by 6.83 mW, because the registers rose by 0.14 mW with the slower
+edges at their clock pins. The logic, with 1,292 hold buffers against 1,464,
+fell by 0.02 mW.
 
 5.2 Power in the Liberty views
 ------------------------------
@@ -259,7 +261,7 @@ the chip's clock frequency. Activity that the chip sets on the data pins does
 not change it. The cell area of every view is the die, 33,592.3 um2.
 
 The figures come from the project's own analysis (flow/scripts/views_power.tcl,
-run R6v). It times the hand-off netlist with the SPEF of each corner, in func
+run R7v). It times the hand-off netlist with the SPEF of each corner, in func
 at 1.0 GHz, with the activity of the workload run simulated on that netlist
 (scripts/workload_activity.sh, Verilator, no cell delays), which reaches
 97.9% of the pins. Each SRAM is counted as sign-off counts it, with the power
@@ -269,20 +271,20 @@ the views counted the 4 mW alone, 11.9 mW less at TT than sign-off. The chip
 counts the Liberty views alone and adds nothing for the SRAMs. The figures
 are given below.
 
-.. table:: Power in the Liberty views, release 1.3 (R6v)
+.. table:: Power in the Liberty views, release 1.3 (R7v)
 
    ======  ==========  ==========  =========  =======  ========  ================
    Corner  Internal    Switching   Leakage    SRAMs    Total     clk energy
                                                                  per edge
    ======  ==========  ==========  =========  =======  ========  ================
-   SS      23.39 mW    6.42 mW     0.993 mW   16.0 mW  46.81 mW  22,908 fJ
-   TT      25.68 mW    8.31 mW     0.578 mW   16.0 mW  50.57 mW  24,994 fJ
-   FF      30.58 mW    10.77 mW    0.553 mW   16.0 mW  57.90 mW  28,674 fJ
+   SS      23.27 mW    6.35 mW     0.991 mW   16.0 mW  46.60 mW  22,806 fJ
+   TT      25.53 mW    8.20 mW     0.577 mW   16.0 mW  50.31 mW  24,866 fJ
+   FF      30.37 mW    10.64 mW    0.553 mW   16.0 mW  57.56 mW  28,502 fJ
    ======  ==========  ==========  =========  =======  ========  ================
 
 The first three columns hold the standard cells and the SRAMs' Liberty power
 (11.33 mW at every corner, 0.516 mW of it leakage, because the kit gives the
-SRAM one view), and the SRAM column the 4 mW added for each. ``make check-power`` (run R6r)
+SRAM one view), and the SRAM column the 4 mW added for each. ``make check-power`` (run R7r)
 reads each of the six views back in OpenSTA as one instance clocked at
 1.0 GHz, and finds its total and leakage within 0.00% of the analysis and
 its area equal to the die. The analysis leaves out the switching of the nets
@@ -306,7 +308,7 @@ below.
    Share                                            Percent   mV
    ===============================================  ========  =======
    Total, specification                             2.00%     14.0
-   Block, M9 pins to cells, VDD (VSS 0.92%), R6r    1.05%     7.36
+   Block, M9 pins to cells, VDD (VSS 0.92%), R7r    1.05%     7.36
    Chip, bumps to the M9 pins of every instance     0.95%     6.6
    ===============================================  ========  =======
 
@@ -382,28 +384,28 @@ read as it is at the chip's top level.
 
 One instance timed in OpenSTA with the file, the netlist and the SPEF of the
 release views gives the slack below (``make check-integration``, an own check
-of ``make signoff``, R6 make run), so the block meets every budget of the file.
-The worst hold path at FF is that of its sign-off run (+12.1 ps, a scan link
-inside the guidance pipeline, stage_guide[0][559] to stage_guide[0][566]). On the R2 views, port paths read
+of ``make signoff``, R7 make run), so the block meets every budget of the file.
+The worst hold path at FF is that of its sign-off run (+10.9 ps, a shift path
+from the line buffer into the window, hold_depth[54] to window[326]). On the R2 views, port paths read
 up to 29.4 ps away from the flow's own constraints, which count the budgets
 from the derated clock at one register near the mean arrival rather than from
 the mean itself; that comparison was not repeated.
 
-.. table:: One instance timed with the integration SDC, release 1.3 (R6 make run)
+.. table:: One instance timed with the integration SDC, release 1.3 (R7 make run)
 
    ======  ==========  =========  ==========  =========
    Corner  func setup  func hold  shift       shift
                                   setup       hold
    ======  ==========  =========  ==========  =========
-   SS      +150.3 ps   +20.4 ps   +3,465 ps   +37.5 ps
-   TT      +257.0 ps   +19.3 ps   +3,533 ps   +22.2 ps
-   FF      +316.7 ps   +12.1 ps   +3,572 ps   +12.7 ps
+   SS      +163.1 ps   +21.0 ps   +3,470 ps   +36.4 ps
+   TT      +264.8 ps   +17.0 ps   +3,539 ps   +21.5 ps
+   FF      +322.7 ps   +10.9 ps   +3,576 ps   +11.9 ps
    ======  ==========  =========  ==========  =========
 
 In shift, OpenSTA reported 12,420 unconstrained endpoints with this file on
 the R2 views, as with the flow's shift constraints, because scan_en at 1 disables the checks
 at the D pins of the scan flip-flops. The file loads without a warning
-against the netlist at every corner in both modes (logs of runs R4r, R5r and R6); it
+against the netlist at every corner in both modes (logs of runs R4r, R5r, R6 and R7); it
 loaded without one against the SS Liberty view of R2.
 
 6.3 Liberty views at the boundary
@@ -442,11 +444,11 @@ a Liberty view cannot express, so the chip adds the insertion delay itself as
 the integration SDC does.
 
 The views were compared with the flat macro (netlist and SPEF) under four
-port conditions, each applied alike to both (``make check-liberty``, R6 make run).
+port conditions, each applied alike to both (``make check-liberty``, R7 make run).
 The table gives the largest difference over every port and every figure
 (setup, hold, early and late clock-to-output) of each condition.
 
-.. table:: Liberty views against the routed macro, release 1.3 (R6 make run)
+.. table:: Liberty views against the routed macro, release 1.3 (R7 make run)
 
    ===============  ================================================  ======  ======  ======
    Condition        Inputs and clk, outputs                           SS      TT      FF
@@ -454,7 +456,7 @@ The table gives the largest difference over every port and every figure
    Ideal ramp       0 ps on every input and clk, no load              0.0 ps  0.0 ps  0.0 ps
    Abutted pair     Partner output's slew, ideal clk, partner input   1.7 ps  0.5 ps  0.3 ps
                     net (0.58 to 5.65 fF)
-   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    1.3 ps  1.4 ps  1.0 ps
+   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    1.2 ps  1.4 ps  1.0 ps
                     (10 fF on scan ports)
    Slow             300 ps on every input and clk, 80 fF              5.1 ps  5.1 ps  5.6 ps
    ===============  ================================================  ======  ======  ======
@@ -569,26 +571,26 @@ The weaknesses known at release 1.3 are listed below with their figures.
    =============================================  ==============================  ====================================
    Weakness                                       Figure                          Effect on the chip
    =============================================  ==============================  ====================================
-   Hold margin at FF                              +12.1 ps, a scan link in the    2.1 ps over the +10 ps kept for
-                                                  guidance pipeline               the 4 to 6 ps by which flat timing
-                                                                                  at a top can read worse
-   Input registers clocked ahead of the rest      36.2 ps before the mean of the  Listed in sign-off as clocked
-                                                  other port registers at SS,     apart. Uses setup margin at the
-                                                  the earliest 52.1 ps before     inputs, adds hold margin
+   Hold margin at FF                              +10.9 ps, a shift path from     0.9 ps over the +10 ps kept for
+                                                  the line buffer into the        the 4 to 6 ps by which flat timing
+                                                  window                          at a top can read worse
+   Input registers clocked ahead of the rest      36.6 ps before the mean of the  Uses setup margin at the inputs,
+                                                  other port registers at SS,     adds hold margin. The earliest is
+                                                  the earliest 44.9 ps before     5.1 ps inside sign-off's 50 ps
                                                   the mean register clock
    Input register lead shrinks at fast corners    Set at SS. The input registers  One hold delay cell on most stream
-                                                  hang below the SLVT trunk,      inputs (150 hold buffers)
+                                                  hang below the SLVT trunk,      inputs (149 hold buffers)
                                                   whose wire delay does not
                                                   scale with the corner
-   Skew over every sink                           73.9 ps of 80 ps at SS          Mostly the input registers above
-   Hold buffers                                   2,593, 1,133 on scan links and  About 0.36 mW of the clock saving
-                                                  1,002 on shift paths inside     taken back
-                                                  the larger leaves
+   Skew over every sink                           66.6 ps of 80 ps at SS          Mostly the input registers above
+   Register power with the slower clock edges     +0.14 mW, clock pins at 52.1    The total is 0.11 mW short of
+                                                  ps at TT in place of 27.6 ps    falling by the whole clock saving
    Builder leaves wider than 30 um                Two leaves of the free-running  Their far clock pin sees 65 ps at
-                                                  branch span about 90 um         SS at the tree stage; 52.2 ps at
+                                                  branch span about 90 um         SS at the tree stage; 52.1 ps at
                                                                                   TT in sign-off, limit 60 ps
-   Worst slew                                     260.6 ps of 320 ps at SS        The scan_en wires decide it
-   Allowed clock offset, east instance later      +59.5 ps at FF                  Tight for a clock run west to east
+   Worst slew                                     245.1 ps of 320 ps at SS        A hold buffer and the scan_en
+                                                                                  wires decide it
+   Allowed clock offset, east instance later      +59.2 ps at FF                  Tight for a clock run west to east
    Check arcs of the views carry the block's      5%, 10% on the SRAMs            A chip with other derates writes
    own derates                                                                    the views again
    Power in the views from one workload run       One seed, pipeline busy, no     Idle, bypass and shift power not
@@ -604,8 +606,8 @@ The weaknesses known at release 1.3 are listed below with their figures.
                                                   in sign-off and in the views
    Activity without cell delays                   -                               Glitch power is left out
    IR drop static, ideal supplies at M9           1.05% VDD, 0.92% VSS            Dynamic drop not analysed
-   DRC deck run on part of the die                68 of 338 windows, and 35,468   The chip's DRC can find markers
-                                                  stock markers in 16 rules not   in the windows not run
+   DRC deck run on part of the die                68 of 338 windows, and 35,408   The chip's DRC can find markers
+                                                  stock markers in 15 rules not   in the windows not run
                                                   judged
    LVS by tracing only                            No device extracted, SRAM as    The chip's LVS is the first with
                                                   its LEF pins                    devices extracted
@@ -624,5 +626,6 @@ pair's scan_en setup at SS 16.5 ps better than flat, the views' missing power
 and their area below the die, and the per-corner SDC files at the top of the
 views folder, which read -190.8 ps of hold at FF with the netlist, are closed
 in release 1.2 (*Release 1.2*). The clock network power of 11.2 mW and the
-views' SRAM power counted apart from sign-off are closed in release 1.3
-(*Release 1.3*).
+views' SRAM power counted apart from sign-off are closed in release 1.3, and
+the input registers listed as clocked apart and the 2,593 hold buffers of its
+first build (R6) in its second (R7) (*Release 1.3*).

@@ -110,8 +110,8 @@ check-bad-inputs`` gives it a folder without the LEF, which it must reject.
 ==========
 
 The main figures of the block at release 1.3 are given below, from the
-whole sign-off run of R6r and the own checks of the make run before it at
-commit c7925bb (*Release 1.3*). The integration notes derive the chip's
+whole sign-off run of R7r and the own checks of the make run at commit
+8de5fb4 (*Release 1.3*). The integration notes derive the chip's
 requirements from them.
 
 .. table:: Figures of the block, release 1.3
@@ -121,22 +121,22 @@ requirements from them.
    ========================================  ==========================================
    Outline                                   259.2 x 129.6 um, R0 only
    Clock                                     1.0 GHz at SS in func, 200 MHz in shift
-   Setup slack at SS, func                   +121.6 ps (sign-off)
-   Hold slack at FF, func and shift          +12.1 ps (sign-off)
-   Clock insertion and skew at SS            286.6 ps and 73.9 ps over every sink
-   Mean register clock arrival               258.3, 194.7 and 159.3 ps at SS, TT, FF
+   Setup slack at SS, func                   +134.2 ps (sign-off)
+   Hold slack at FF, func and shift          +10.9 ps (sign-off)
+   Clock insertion and skew at SS            285.4 ps and 66.6 ps over every sink
+   Mean register clock arrival               257.2, 193.7 and 158.4 ps at SS, TT, FF
                                              (views), the integration SDC's insertions
-   Allowed clock offset, east instance       +59.5 ps later, 501.7 ps earlier
+   Allowed clock offset, east instance       +59.2 ps later, 512.1 ps earlier
    Latency                                   1,559 cycles, 9,354 for six
-   Power on the workload, TT (sign-off)      51.17 mW, 307.0 mW for six; clock
-                                             network 4.28 mW
-   Power in the Liberty views                46.81, 50.57 and 57.90 mW at SS, TT, FF,
+   Power on the workload, TT (sign-off)      50.91 mW, 305.5 mW for six; clock
+                                             network 4.27 mW
+   Power in the Liberty views                46.60, 50.31 and 57.56 mW at SS, TT, FF,
                                              SRAMs counted as in sign-off
    Static IR drop                            1.05% on VDD, 0.92% on VSS, limit 2%
    Liberty views against the macro           within 5.6 ps at SS, TT and FF, under an
                                              ideal ramp, the pair's slews and loads,
                                              the integration SDC and 300 ps with 80 fF
-   Pair with the views against flat          within 2.7 ps, every port class
+   Pair with the views against flat          within 2.6 ps, every port class
    Scan chains                               8, of 774, 774 and six times 773
                                              flip-flops
    Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged;
@@ -146,19 +146,18 @@ requirements from them.
 4. Open items
 =============
 
-Nothing stands on the pending list of the sign-off at release 1.3. The items
-below fall short of what was aimed for without breaking a limit, and the
+Nothing stands on the pending list of the sign-off at release 1.3, and the
+sign-off configuration lists no register as clocked apart. The items below
+fall short of what was aimed for without breaking a limit, and the
 integration notes list every known weakness with its figure (section 9).
 
-- The stream input registers are clocked 36.2 ps ahead of the mean of the
-  other port registers at SS, on the specification's 35 ps, but they spread
-  over 22.6 ps, and the earliest 13 sit 52.1 ps before the mean register
-  clock, past the 50 ps within which sign-off holds port registers. They stay
-  listed in the sign-off configuration as clocked apart.
-- The total power fell by 6.57 mW against a clock saving of 6.93 mW. The hold
-  buffers rose from 1,464 to 2,593 inside the larger clock leaves, and the
-  registers and logic took back 0.36 mW.
+- The total power fell by 6.83 mW against a clock saving of 6.94 mW. The
+  registers took back 0.14 mW, since the smaller LVT leaf buffers give their
+  clock pins 52.1 ps of transition at TT in place of 27.6 ps. Faster leaves
+  would cost more clock power than they save.
+- The earliest stream input register sits 44.9 ps before the mean register
+  clock at SS, 5.1 ps inside sign-off's 50 ps.
 
 The views of release 1.3 give other insertion delays than those of release
-1.2 (3.0, 9.0 and 12.9 ps less at SS, TT and FF), so a chip tree balanced to
+1.2 (4.1, 10.0 and 13.8 ps less at SS, TT and FF), so a chip tree balanced to
 the release 1.2 views must be balanced again.

@@ -2,15 +2,19 @@
 Release 1.3
 ===========================================
 
-Release 1.3 is run R6. The placed database of release 1.2 is kept unchanged by
-content, and the clock tree stage and every stage after it ran again with a
-tree built for power. The clock network of release 1.2 took 11.2 mW of the
-block's 57.7 mW on the workload at TT. At release 1.3 it takes 4.28 mW, and
-the block 51.17 mW. The stream input registers are clocked 36.2 ps before the
-mean of the other port registers at SS on extracted parasitics, but their
-earliest ones miss sign-off's port register rule by 2.1 ps, so the sign-off
-configuration still lists them as clocked apart. Each SRAM is now counted in
-the Liberty views as sign-off counts it.
+Release 1.3 is run R7, the second build of a clock tree built for power. The
+placed database of release 1.2 is kept unchanged by content, and the clock
+tree stage and every stage after it ran again. The clock network of release
+1.2 took 11.21 mW of the block's 57.74 mW on the workload at TT. The first
+build, run R6, brought it to 4.28 mW and the block to 51.17 mW, but its
+earliest stream input registers missed sign-off's port register rule by
+2.1 ps, and its hold buffers rose from 1,464 to 2,593. R7 keeps R6's tree,
+sets the input leaves one by one, and repairs hold with the delay cells and
+a smaller last margin. It signs off with the input registers no longer
+listed apart, 1,292 hold buffers, a clock network of 4.27 mW and a block of
+50.91 mW. The total is lower by 98.4% of the clock saving, which stays a
+miss (section 4). Each SRAM is counted in the Liberty views as sign-off
+counts it.
 
 1. Clock power of release 1.2
 =============================
@@ -177,109 +181,225 @@ at release 1.2.
    Trunk                   0       0.039 mW     0.035 mW
    ======================  ======  ===========  ===========
 
+The same report on the final database of R7 gives 4.272 mW
+(r7_clock_power.txt), with two SLVT leaf buffers and one SLVT pad on the
+input leaves of section 3.
+
 3. Input register lead
 ======================
 
-The stream budget counts from the mean clock arrival of the port registers,
-and the neighbour's output may change right after it. The input registers are
-therefore clocked early by the specification's 35 ps. Until release 1.2 the
-lead was set on the latest sink of the input leaves, and came out at 53 ps on
-extracted parasitics. The tree stage now pads the input leaves last, to the
-nearest step, up to 30 ps before the mean of the other port registers, as the
-clock tree check measures it. Port registers are those with a path from a
-stream input or rst_n, or to a stream output: 147 input registers and 162
-others.
+The stream budget counts from the mean clock arrival of the registers, and
+the neighbour's output may change right after it. The input registers are
+therefore clocked early by the specification's 35 ps, which the clock tree
+check measures against the mean of the other port registers. Port registers
+are those with a path from a stream input or rst_n, or to a stream output:
+147 input registers and 162 others. Sign-off holds every port register within
+50 ps of the mean clock arrival of all registers at every corner.
 
-.. table:: Input register lead at SS
-
-   ==========================  ===========  ===========  ===========
-   Database                    Parasitics   Lead         Range of the inputs
-   ==========================  ===========  ===========  ===========
-   Release 1.2, final          Extracted    44.7 ps      215.3 to 223.5 ps
-   Release 1.3, clock tree     Estimated    30.5 ps      246.1 to 260.5 ps
-   Release 1.3, route          Extracted    35.8 ps      215.4 to 236.8 ps
-   Release 1.3, final          Extracted    36.2 ps      212.8 to 235.4 ps
-   ==========================  ===========  ===========  ===========
-
-The lead lands on the specification's 35 ps within 1.2 ps, and the clock tree
-check holds it there. Sign-off, however, holds every port register within
-50 ps of the mean clock arrival of all registers (264.8 ps at SS), and the
-input registers spread over 22.6 ps around their own mean. With the offset
-entry removed, the first sign-off run failed its clocks check at SS in func::
+R6 padded its five input leaves last with whole BUFx2 buffers of about 22 ps,
+to the nearest step. The lead came out at 36.2 ps, but the input registers
+spread over 22.6 ps, and with the offset entry removed the first sign-off run
+of R6 failed its clocks check at SS in func::
 
    fail port_skew/func/SS/clk: 0.052076 ns (at most 0.05), u_frontend.front_guide[113]$_DFF_P_/CLK
    at 0.2128, mean 0.2648; 13 of 316 port registers over
 
-At TT and FF the port skew was 30.5 and 18.3 ps, and in shift the limit is
-250 ps. The earliest 13 input registers would need 2.1 ps more delay. That
-takes a pad on the earliest input leaves or a lead set against the earliest
-input register rather than the mean, and so a new tree and route, which was
-not run. The stream input registers are therefore listed again in the
-sign-off configuration as clocked apart ([[timing.offset]]), with these
-figures, and the item is open. The same input leaves hang below the SLVT
-trunk, whose wire delay does not scale with the corner, so at FF the lead
-on the other port registers shrinks (design review R9).
+R6 therefore kept the input registers listed as clocked apart. R7 sets each
+input leaf by itself on the mean arrival of its input registers, 26 ps before
+the mean register clock on the estimate. Whole delay buffers come first,
+never past the goal, and the rest is made up by the choice of the leaf
+buffer in LVT or SLVT and of one more BUFx2 in LVT or SLVT or none,
+whichever of the six lands nearest. The branches that hold input leaves are
+balanced a step ahead, so that the leaves start before their goal. The
+estimate's 26 ps allows for the 7.6 ps that extraction added to the lead of
+R6 (28.6 ps on the tree stage's estimate, 36.2 ps extracted). The tree stage
+now stops where an input register sits more than 36 ps before the mean
+register clock on the estimate: the earliest input register of R6 moved
+about 13 ps further from it in extraction. A tree stage with the lead set to
+45 ps stopped there as it must (``input register 47.9 ps before the mean
+register clock, over 36.0 ps``, trial T13 on R5's placed database).
 
-4. Runs
+The five input leaves of R7 landed within 3.7 ps of their goal of 258.4 ps:
+
+.. table:: Input leaves of R7 on the tree stage's estimate, SS
+
+   ========================  ==================  ==========  =========
+   Leaf                      Leaf buffer         Extra pad   Arrival
+   ========================  ==================  ==========  =========
+   clkbuf_leaf_4_clk_regs    BUFx6f SLVT         BUFx2 LVT   259.0 ps
+   clkbuf_leaf_1_clk_regs    BUFx6f LVT          BUFx2 LVT   260.8 ps
+   clkbuf_leaf_7_clk_regs    BUFx6f LVT          none        258.4 ps
+   clkbuf_leaf_10_clk_regs   BUFx4f SLVT         BUFx2 SLVT  256.5 ps
+   clkbuf_leaf_5_clk_regs    BUFx4f LVT          none        254.7 ps
+   ========================  ==================  ==========  =========
+
+.. table:: Input register lead at SS
+
+   ==========================  ===========  ===========  ===================  ============
+   Database                    Parasitics   Lead         Input registers      Sign-off
+                                                                              port skew
+   ==========================  ===========  ===========  ===================  ============
+   Release 1.2, final          Extracted    44.7 ps      215.3 to 223.5 ps    listed apart
+   R6, clock tree stage        Estimated    28.6 ps      246.1 to 260.5 ps    -
+   R6, final                   Extracted    36.2 ps      212.8 to 235.4 ps    52.1 ps, fail
+   R7, clock tree stage        Estimated    29.4 ps      254.0 to 261.3 ps    -
+   R7, final                   Extracted    36.6 ps      218.8 to 234.4 ps    44.9 ps, pass
+   ==========================  ===========  ===========  ===================  ============
+
+Extraction added 7.2 ps to the lead and widened the input registers' spread
+from 7.3 to 15.6 ps. Sign-off's port skew of R7 is 44.9 ps at SS (front_guide[61] at 218.8 ps
+against a mean of 263.7 ps), 26.1 ps at TT and 15.4 ps at FF, within 50 ps,
+with 0 of 316 port registers over. The offset entry is removed from the
+sign-off configuration. The margin at SS is 5.1 ps. The input leaves still
+hang below the SLVT trunk, so at FF the lead on the other port registers
+shrinks (design review R9), and the finer setting has two weaknesses that
+the review lists (R13, R14).
+
+4. Hold buffers and total power
+===============================
+
+R6 took back 0.36 mW of its clock saving of 6.93 mW. Its sign-off power by
+instance puts that on the hold buffers (+0.25 mW) and the registers
+(+0.14 mW). The hold buffers came from three repairs:
+
+- The last hold repair's margin of 13 ps. A scan link inside one leaf has
+  about 12 ps of hold at FF without a buffer, so after the ECO round of R6
+  1,219 endpoints lay under 13 ps, 217 under 12 ps, 71 under 11.5 ps and 14
+  under 11 ps (a census on R6's 6_eco.odb with its SPEF). Each of the 1,219
+  got an HB4xp67.
+- The global route repair. The platform bars the HB delay cells, and this
+  repair did not free them as the tree stage and the ECO round do, so its
+  191 hold buffers were BUFx2, at 0.72 uW each on the workload at TT against
+  0.19 uW for an HB4xp67.
+- The tree stage's repair at 11 ps on the estimate (994 in R6, 997 in R7).
+
+R7 frees the delay cells in the global route repair and sets the last margin
+at 11.5 ps, 1.5 ps above the +10 ps target, since the data reroute after the
+repair took up to 1.3 ps from a repaired path in R3 (design review R15). The
+repairs of R7 gave:
+
+.. table:: Hold buffers by stage, R6 and R7
+
+   ==========================  ===================  ===================
+   Stage                       R6                   R7
+   ==========================  ===================  ===================
+   Clock tree, margin 11 ps    994 HB4xp67          997 HB4xp67
+   Global route, margin 10 ps  191 BUFx2            97 HB4xp67
+   ECO round, margin 11 ps     188 HB4xp67          127 HB4xp67
+   Last repair                 1,220 HB4xp67 (13)   71 HB4xp67 (11.5)
+   Total                       2,593                1,292
+   ==========================  ===================  ===================
+
+The last repair of R7 found 6 endpoints under 10 ps and 71 under 11.5 ps,
+and left 0 under 10 ps and 14 under 11.5 ps after its reroute, so no second
+round ran. Sign-off gives +10.9 ps of hold at FF in func and shift. By class
+(scripts/buffer_report.tcl), the hold buffers sit on shift paths between
+registers (742), scan links (192), logic paths (183), the stream and control
+inputs (149), SRAM address and control (7), SRAM write data (6) and paths of
+several classes (13).
+
+.. table:: Power on the workload at TT by group, sign-off (mW)
+
+   ==========================  =========  =========  =========
+   Group                       R5r        R6r        R7r
+   ==========================  =========  =========  =========
+   Clock network               11.21      4.28       4.27
+   Registers                   11.85      11.99      11.99
+   Logic, hold buffers in it   6.75       6.98       6.73
+   Hold buffers alone          0.34       0.59       0.30
+   SRAMs, with 4 mW each       27.92      27.92      27.92
+   Total                       57.74      51.17      50.91
+   ==========================  =========  =========  =========
+
+The hold buffers and the logic no longer take back any of the saving: the
+logic is 0.02 mW under release 1.2's. The total is 6.83 mW lower, against a
+clock saving of 6.94 mW, so the target "total lower by at least the clock
+saving" is missed by 0.11 mW, all of it in the registers. A register's
+internal power depends on the transition at its clock pin, which the smaller
+LVT leaf buffers raised from 27.6 to 52.1 ps at TT (+1.2% for 6,186
+registers). Faster leaves would take it back only at a higher total: the
+tree stage with a leaf transition target of 40 ps in place of 60 ps (trial
+T10 on R5's placed database, power on the workload's activity at TT with
+estimated parasitics) gave the registers 0.11 mW less and the clock network
+0.43 mW more. The miss is kept, with its cause, rather than met by a larger
+total.
+
+5. Runs
 =======
 
-Release 1.3 was built in one clean clone of the repository, with an empty
-HOME and ``NUM_CORES=8``, by the calls below. The clone's build folder started
-from a copy of the flow folder of release 1.2 in the same path, so that
-synthesis, floorplan, pins, grid, scan flops and placement, whose inputs had
-not changed since release 1.1, were found unchanged by content and not run
-again.
+Both builds ran in one clean clone of the repository, with an empty HOME and
+``NUM_CORES=8``, by the calls below. The clone's build folder started from a
+copy of the flow folder of release 1.2 in the same path, so that synthesis,
+floorplan, pins, grid, scan flops and placement, whose inputs had not changed
+since release 1.1, were found unchanged by content and not run again.
+
+R6:
 
 1. At commit 19d3d7b, ``make views NUM_CORES=8`` ran the clock tree stage
    (491 s), the route stage (2,925 s), extraction (40 s), the ECO round
-   (2,393 s), the last hold repair (2,649 s), the GDS and pictures, and the
-   views (749 s). ``make views-manifest`` then failed, as it must, on the
-   insertion delays of the integration SDC, and gave the views' own: 258.3,
-   194.7 and 159.3 ps at SS, TT and FF.
-2. At commit 44c5432, which sets those insertions and adds the clock tree
-   picture, ``make views-commit`` found every flow stage unchanged, drew the
-   pictures and ran the views stage again for the new source line (R6v,
-   764 s). Commit c7925bb adds the text views.
-3. At commit c7925bb, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
-   VIEWS_RUN=release-1.3`` found the flow and the views unchanged and ran the
-   whole sign-off command and every own check (1,684 s). The command gave
-   ``SIGNOFF FAIL kortrijk_spn (not signed off): 27 passed; failed: clocks``
-   on the port skew of section 3. Every own check passed, and every one
-   rejected its bad input (16 cases).
-4. At commit 833bbaa, which lists the input registers again as clocked apart,
-   ``signoff run signoff/kortrijk_spn.toml --record -j 8`` (R6r) and, beside
-   it, ``signoff run signoff/kortrijk_spn.toml --release -j 6 --out
-   build/signoff/release`` judged the same database and views. Both read the
-   figures of runs/signoff.csv that the record run of step 3 had written.
+   (2,393 s), the last hold repair (2,649 s), the GDS, pictures and views
+   (749 s). At commit 44c5432 the integration SDC took the views' insertions,
+   and ``make views-commit`` wrote the views again (R6v, 764 s).
+2. At commit c7925bb, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
+   VIEWS_RUN=release-1.3`` (1,684 s) gave ``SIGNOFF FAIL`` on the port skew of
+   section 3. At commit 833bbaa, which lists the input registers as clocked
+   apart, the record run (R6r, 887 s) and the release run (1,124 s) gave
+   ``SIGNOFF PASS``.
 
-The record run of step 4::
+R7, from R6's build folder, after trials T9 to T13 at the clock tree stage on
+R5's placed database at 4 threads:
+
+1. At commit 5514f95, ``make views NUM_CORES=8`` ran the clock tree stage
+   (666 s), the route stage (2,337 s), extraction (20 s), the ECO round
+   (2,077 s), the last hold repair (2,335 s), the GDS, pictures and views
+   (771 s), 8,250 s in all. ``make views-manifest`` then failed, as it must,
+   on the insertion delays of the integration SDC, and gave the views' own:
+   257.2, 193.7 and 158.4 ps at SS, TT and FF. Two earlier starts of this
+   run, at 5ff3b40 and eadf9a1, were stopped in the route stage, to correct
+   the tree stage's comment (design review R12) and to add its stop.
+2. At commit 30237da, which sets those insertions, ``make views-commit``
+   found every flow stage unchanged and wrote the views again (843 s). Commit
+   8de5fb4 adds the text views.
+3. At commit 8de5fb4, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
+   VIEWS_RUN=release-1.3`` found the flow and the views unchanged and ran the
+   whole sign-off command (R7r) and every own check (1,708 s). Beside the own
+   checks, ``signoff run signoff/kortrijk_spn.toml --release -j 6 --out
+   build/signoff/release`` judged the same database and views against the
+   record (1,040 s).
+
+A first call of ``make signoff`` with ``SIGNOFF_FLAGS="--record --release"``
+stopped at once, since the command writes the record only in a run of its
+own (``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``).
+
+The record run::
 
    SIGNOFF PASS kortrijk_spn: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
    figures: bench_pixels_per_kcycle=1000 bench_latency_cycles=1559 synth_cells=27284 die_area_um2=33592
-   core_area_um2=31390 cell_area_um2=4526.1 wire_length_um=2.1087e+05 power_mw=51.17 period_ns=1
-   setup_slack_ns=0.12155 hold_slack_ns=0.012085 timed_endpoints=27100 exceptions=2 excepted_endpoints=0
+   core_area_um2=31390 cell_area_um2=4399.2 wire_length_um=2.1006e+05 power_mw=50.912 period_ns=1
+   setup_slack_ns=0.13416 hold_slack_ns=0.010865 timed_endpoints=27100 exceptions=2 excepted_endpoints=0
 
-It took 887 s, with rebuilt 7 of 7 (the committed LEF and Liberty files equal
-those of the views stage) and the clocks check 10 of 10, its port skew at SS
-19.0 ps over the 168 port registers that it holds. The release run beside it
-gave ``SIGNOFF PASS kortrijk_spn: 29 passed; not applicable: lock, frozen,
-antenna, levels, faults`` in 1,124 s, its record check passing 16 of 16
-figures. The lock check was not applicable in the clone, which has no locked
-copy beside it. In the working checkout, ``signoff run
-signoff/kortrijk_spn.toml --only lock`` passed with the same limits file
-(3 of 3 items).
+It took 1,708 s with every own check, with rebuilt 7 of 7 (the committed LEF
+and Liberty files equal those of the views stage) and the clocks check 10 of
+10. The release run beside it gave ``SIGNOFF PASS kortrijk_spn: 29 passed;
+not applicable: lock, frozen, antenna, levels, faults``, its record check
+passing 16 of 16 figures.
+
+The lock check was not applicable in the clone, which has no locked copy
+beside it. In the working checkout, ``signoff run signoff/kortrijk_spn.toml
+--only lock`` passed with the same limits file (3 of 3 items).
 
 The own checks of the make run of step 3, on the same database and views:
 
-.. table:: Own checks, release 1.3
+.. table:: Own checks, release 1.3 (R7)
 
    ==============================  ==========================================================
    Check                           Result
    ==============================  ==========================================================
    Four-state, RTL and netlist     pass, no unknown control output after reset
    Scan shift, final netlist       pass, 8 chains, 0 bits wrong
-   Clock tree, SS, extracted       insertion 286.6 ps (limit 320), skew 73.9 ps (limit 80),
-                                   input lead 36.2 ps (35 +- 10) (r6_clock_tree.txt)
+   Clock tree, SS, extracted       insertion 285.4 ps (limit 320), skew 66.6 ps (limit 80),
+                                   input lead 36.6 ps (35 +- 10) (r7_clock_tree.txt)
    Pin match on the LEF            148 pairs
    Seam in the GDS                 148 pins joined on the pin layers and on the metal, 12 M8
                                    straps joined, no spacing miss
@@ -288,84 +408,71 @@ The own checks of the make run of step 3, on the same database and views:
                                    1.7 ps (pair), 1.4 ps (integration SDC), 5.6 ps (300 ps,
                                    80 fF)
    Abutted pair, SS, TT, FF        no negative slack flat or with the views; every port
-                                   class with the views within 2.7 ps of flat; boundary
-                                   hold +142.1, +89.6 and +59.5 ps flat
+                                   class with the views within 2.6 ps of flat; boundary
+                                   hold +140.6, +89.1 and +59.2 ps flat
    One instance with the           no negative slack in func and shift at SS, TT and FF;
-   integration SDC                 worst hold +12.1 ps at FF
+   integration SDC                 worst hold +10.9 ps at FF
    Power and area of the views     six views, total and leakage within 0.00% of the
                                    analysis, area equal to the die
-   SLVT share                      11.7% (limit 28%)
-   Views manifest                  15 files, sources 44c5432, run release-1.3
-   Bad inputs                      16 cases, each rejected, the new lead case with
-                                   ``FAIL  input register lead off its target``
+   SLVT share                      12.3% (limit 28%)
+   Views manifest                  15 files, sources 30237da, run release-1.3
+   Bad inputs                      16 cases, each rejected
    ==============================  ==========================================================
 
-The chain of six instances (``make chain``) ran in CI at commit 44c5432 and
-passed. The worst setup and hold paths are in r6_worst_paths.txt, the clock
-power reports before and after in r5_clock_power.txt and r6_clock_power.txt,
-and the pictures of the old and new tree in r5_clock.png and r6_clock.png,
-with the routed layout in r6_route.png and its units in r6_units.png.
+The chain of six instances (``make chain``) ran in CI at commit 636675b and
+passed. The worst setup and hold paths are in r7_worst_paths.txt, the clock
+tree check's excerpt in r7_clock_tree.txt, the clock power report in
+r7_clock_power.txt (R5's and R6's in r5_clock_power.txt and
+r6_clock_power.txt), and the pictures in r7_clock.png (tree), r7_route.png
+and r7_units.png.
 
-5. Figures
+6. Figures
 ==========
 
-The release run of release 1.2 (R5r) and that of release 1.3 (R6r), both
-whole runs of the sign-off command, with the own checks' figures where the
-command gives none, are compared below.
+The release runs of release 1.2 (R5r) and of the two builds of release 1.3
+(R6r, R7r), each a whole run of the sign-off command, with the own checks'
+figures where the command gives none, are compared below.
 
-.. table:: Releases 1.2 and 1.3
+.. table:: Release 1.2 and the builds of release 1.3
 
-   ================================  ================  ================
-   Figure                            R5r               R6r
-   ================================  ================  ================
-   Clock network power, TT           11.21 mW          4.28 mW
-   Power on the workload, TT         57.74 mW          51.17 mW
-   Registers, logic (power groups)   11.85, 6.75 mW    11.99, 6.98 mW
-   Leakage, TT                       0.61 mW           0.58 mW
-   Clock buffers                     958               530
-   Hold buffers                      1,464             2,593
-   Standard cells                    29,928            30,249
-   Cell area                         4,587.5 um2       4,526.1 um2
-   SLVT share                        15.0%             11.7%
-   Setup WNS, SS, func               +162.4 ps         +121.6 ps
-   Hold WNS, FF, func and shift      +11.4 ps          +12.1 ps
-   Hold WNS, TT                      +19.9 ps          +19.3 ps
-   Latest clock sink, SS             286.0 ps          286.6 ps
-   Skew over every sink, SS          70.7 ps           73.9 ps
-   Input lead, SS                    44.7 ps           36.2 ps
-   Clock pin slew, TT (limit 60)     27.6 ps           52.2 ps
-   Static IR drop, VDD               1.29%             1.05%
-   ================================  ================  ================
+   ================================  ============  ============  ============
+   Figure                            R5r           R6r           R7r
+   ================================  ============  ============  ============
+   Clock network power, TT           11.21 mW      4.28 mW       4.27 mW
+   Power on the workload, TT         57.74 mW      51.17 mW      50.91 mW
+   Leakage, TT                       0.61 mW       0.58 mW       0.58 mW
+   Clock buffers                     958           530           531
+   Hold buffers                      1,464         2,593         1,292
+   Standard cells                    29,928        30,249        28,949
+   Cell area                         4,587.5 um2   4,526.1 um2   4,399.2 um2
+   SLVT share                        15.0%         11.7%         12.3%
+   Setup WNS, SS, func               +162.4 ps     +121.6 ps     +134.2 ps
+   Hold WNS, FF, func and shift      +11.4 ps      +12.1 ps      +10.9 ps
+   Hold WNS, TT                      +19.9 ps      +19.3 ps      +17.0 ps
+   Latest clock sink, SS             286.0 ps      286.6 ps      285.4 ps
+   Skew over every sink, SS          70.7 ps       73.9 ps       66.6 ps
+   Input lead, SS                    44.7 ps       36.2 ps       36.6 ps
+   Port skew, SS (sign-off)          listed apart  listed apart  44.9 ps
+   Clock pin slew, TT (limit 60)     27.6 ps       52.2 ps       52.1 ps
+   Static IR drop, VDD               1.29%         1.05%         1.05%
+   ================================  ============  ============  ============
 
 The worst setup path at SS is rst_n to the front end's gate_enable register,
 as at release 1.2, whose 500 ps budget counts from the mean register clock.
-Its slack is 40.8 ps lower than at release 1.2, and the reason was not traced
-(the register is on the free-running branch, whose arrivals changed with the
-tree). The worst hold path at FF is a scan link inside the
-guidance pipeline (stage_guide[0][559] to stage_guide[0][566]).
+The worst hold path at FF (+10.9 ps) is a shift path from the line buffer
+into the window (hold_depth[54] to window[326]), whose capture register sits
+32 ps later on the window's branch.
 
-The clock saving of 6.93 mW came back 0.36 mW short in the total: the
-registers rose by 0.14 mW and the logic by 0.23 mW. The buffer report
-(scripts/buffer_report.tcl) puts the 2,593 hold buffers on scan links
-(1,133), shift paths between registers (1,002), logic paths (187), the stream
-and control inputs (150), SRAM write data (65), SRAM address and control (7)
-and paths of several classes (49). The last hold repair found 1,219 endpoints
-between 10 and 13 ps after the ECO round and gave each a delay cell. Inside a
-larger leaf, with slower LVT edges, more scan links and shift paths fall just
-under its 13 ps margin. This is the target that the release misses: the
-total is lower by 95% of the clock saving. A tree that balances on hold, or
-chains stitched with fewer links across leaves, was not tried.
-
-6. Not run
+7. Not run
 ==========
 
-Only the trial of section 2 and one tree were built. The three different
-attempts at the clock power target were not needed, since the first release
-tree met it. The miss on the total power and the port skew of the earliest
-input registers each need the tree stage and everything after it again
-(about 2.5 hours), which was not run. The pair's shifted-clock trial and the
+Only the trials of sections 2 to 4 and the two builds were run. The three
+different attempts at the clock power target were not needed, since the
+first tree met it. The total power target is missed by 0.11 mW in R7. Its
+cause, the registers' clock pin transition, was judged at the tree stage
+(T10) and not built, since it raises the total. Fills of two delay buffers
+for the input leaves and input branches balanced with no overshoot (design
+review R13, R14) were not tried. The pair's shifted-clock trial and the
 comparison of the integration SDC with the flow's constraints stand from R2
-and were not repeated. The comment of the tree stage on the BUFx8 (design
-review R12) stays until the next change of that stage. CI was rehearsed
-through .ci/run on a clean clone with an empty HOME at commit 44c5432 (exit 0
-in 728 s) and at the landed head.
+and were not repeated. CI was rehearsed through .ci/run on a clean clone
+with an empty HOME at commit 636675b (exit 0 in 740 s) and at the landed head.

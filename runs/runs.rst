@@ -36,6 +36,12 @@ produce the figure.
    R6f   19d3d7b   Last hold fix   +38.8     0       +12.1   0         0    30,249    4,526 um2
    R6v   44c5432   Views           -         -       -       -         -    30,249    4,526 um2
    R6r   833bbaa   Release run     +121.6    0       +12.1   -         0    30,249    4,526 um2
+   C4    5514f95   Clock tree      -1.7      -1.7    +9.1    -         -    28,637    4,366 um2
+   R7    5514f95   Detailed route  +51.0     0       -2.2    0         0    28,737    4,377 um2
+   R7e   5514f95   ECO round       +47.8     0       +5.1    0         0    -         -
+   R7f   5514f95   Last hold fix   +43.9     0       +10.9   0         0    28,949    4,399 um2
+   R7v   30237da   Views           -         -       -       -         -    28,949    4,399 um2
+   R7r   8de5fb4   Release run     +134.2    0       +10.9   -         0    28,949    4,399 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -57,6 +63,8 @@ power is the sign-off figure on the workload.
    R5r   1,464         958            286.0          70.7         57.7 mW
    C3    994           530            302.1 (est.)   56.0 (est.)  -
    R6r   2,593         530            286.6          73.9         51.2 mW
+   C4    997           531            302.1 (est.)   49.4 (est.)  -
+   R7r   1,292         531            285.4          66.6         50.9 mW
    ====  ============  =============  =============  ===========  ==========
 
 Records:
@@ -84,4 +92,11 @@ Records:
   clone, after eight trials at the clock tree stage (T1 to T8), then route,
   ECO round, last hold repair, views and release run (release-1.3.rst). C3's
   setup figure is the flow's scan_en path to a clock gate, which sign-off does
-  not time in func. The release run's figures are in signoff.csv.
+  not time in func. The release run's figures were in signoff.csv at commit
+  f750361.
+- C4 to R7r: R6's tree with the input leaves set one by one and the hold
+  margins changed, from R6's build folder in the same clean clone, after the
+  trials T9 to T13 at the clock tree stage, then route, ECO round, last hold
+  repair, views and release run (release-1.3.rst). R7e had -0.7 ps of hold
+  at SS on one endpoint, which the last hold repair mended. The release
+  run's figures are in signoff.csv.

@@ -8,80 +8,90 @@ refined from eight neighbours that its guidance picks from the 7 x 7 window
 around it, with a bit-exact rounded division, edge replication at the stripe
 edges and re-injection of measured depth.
 
-![Routed layout and clock tree of release 1.3](runs/r6_clock.png)
+![Routed layout and clock tree of release 1.3](runs/r7_clock.png)
 
-Release 1.3 (run R6) keeps the placed design of release 1.2 and builds the
+Release 1.3 (run R7) keeps the placed design of release 1.2 and builds the
 clock tree and everything after it again, with a tree built for power: leaf
 clusters of up to 40 registers, leaf buffers sized to their load in LVT, LVT
-BUFx12f above the leaves and LVT BUFx2 padding. The clock network takes 4.28
+BUFx12f above the leaves and LVT BUFx2 padding. The clock network takes 4.27
 mW of the workload's power at TT, against 11.21 mW at release 1.2, and the
-block 51.17 mW against 57.74 mW. The stream input registers are clocked 36.2
-ps before the mean of the other port registers at SS, on the specification's
-35 ps, but their earliest ones sit 2.1 ps too far from the mean register clock
-for sign-off, so they stay listed as clocked apart (open below). Its whole
-sign-off run gives **SIGNOFF PASS** with 28 checks passed, in both modes, func
-and shift, at SS, TT and FF, the committed views judged equal to those just
-built, and the run under the release bars gives **SIGNOFF PASS** with 29
-checks, with nothing on the pending list (runs/release-1.3.rst). Every own
-check passes and rejects its bad input. Hold at FF is +12.1 ps, over the +10
-ps that the block keeps for the chip.
+block 50.91 mW against 57.74 mW. The stream input registers are clocked 36.6
+ps before the mean of the other port registers at SS, and every port register
+lies within sign-off's 50 ps of the mean register clock, so nothing is listed
+as clocked apart. Its whole sign-off run gives **SIGNOFF PASS** with 28 checks
+passed, in both modes, func and shift, at SS, TT and FF, the committed views
+judged equal to those just built, and the run under the release bars gives
+**SIGNOFF PASS** with 29 checks, with nothing on the pending list
+(runs/release-1.3.rst). Every own check passes and rejects its bad input.
+Hold at FF is +10.9 ps, over the +10 ps that the block keeps for the chip.
+One target of the release is missed: the total power fell 0.11 mW less than
+the clock network's (open below).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured figure
 of release 1.3, with the run and commit that gave it. Sign-off figures are
-from the whole `signoff` run of release 1.3 (run R6r at commit 833bbaa,
+from the whole `signoff` run of release 1.3 (run R7r at commit 8de5fb4,
 runs/signoff.csv), and own-script figures from the own checks of the same
 make run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | 0 ps slack | +121.6 ps (func), +3.39 ns (shift) | R6r sign-off, 833bbaa |
-| Hold at FF | 0 ps slack | +12.1 ps (func and shift); +19.3 ps at TT, +20.4 ps at SS | R6r sign-off, 833bbaa |
-| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 260.6 ps against 320 ps at SS | R6r sign-off, 833bbaa |
-| Clock pin slew at TT | at most 60 ps (sign-off) | 52.2 ps | R6r sign-off, 833bbaa |
-| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R6r sign-off, 833bbaa |
-| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R6r sign-off, 833bbaa; `make chain` in CI, 44c5432 |
-| Clock insertion at SS | at most 350 ps (320 ps for the block) | 286.6 ps over every sink, SRAMs included | own script, R6 make run, c7925bb |
-| Clock skew at SS | at most 80 ps | 73.9 ps over every sink; port skew 19.0 ps (sign-off, input registers listed apart) | own script, R6 make run, c7925bb; R6r sign-off, 833bbaa |
-| Input register lead at SS | 35 ps within 10 ps, port registers within 50 ps of the mean | 36.2 ps; earliest 13 input registers 52.1 ps before the mean, **missed**, listed apart | own script, R6 make run, c7925bb; R6 make run sign-off, c7925bb |
-| Clock network power at TT | at most 7.5 mW | 4.28 mW (11.21 mW at release 1.2) | R6r sign-off, 833bbaa |
-| Static IR drop | 2% per rail | 1.05% VDD, 0.92% VSS | R6r sign-off, 833bbaa |
-| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R6r sign-off, 833bbaa |
-| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R6r sign-off, 833bbaa |
-| SLVT share | at most 28% of cells | 11.7% | own script, R6 make run, c7925bb |
-| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (1.7 ps), the integration SDC's drivers and loads (1.4 ps) and 300 ps with 80 fF (5.6 ps) | own script, R6 make run, c7925bb |
-| Two abutted instances, SS, TT and FF | setup and hold met | met flat and with the views; boundary hold +142.1 ps (SS), +89.6 ps (TT) and +59.5 ps (FF) flat, every port class with the views within 2.7 ps of flat | own script, R6 make run, c7925bb |
-| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +12.1 ps at FF | own script, R6 make run, c7925bb |
-| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own script, R6 make run, c7925bb |
-| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains | own script, R6 make run, c7925bb |
-| Cells | about 48,000 estimated | 27,284 after synthesis, 30,249 routed, 2,593 of them hold buffers (1,464 at release 1.2) | S1, 77b9b17; R6, 19d3d7b |
-| Line and branch coverage | 90% | 100% and 100% | R6r sign-off, 833bbaa |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R6r sign-off, 833bbaa |
-| Power | (recorded) | 51.17 mW on the workload at TT (57.74 mW at release 1.2); in the views 46.81, 50.57 and 57.90 mW at SS, TT and FF, SRAMs counted as in sign-off | R6r sign-off, 833bbaa; views R6v, 44c5432 |
-| Views' area and power | die area, power of the own analysis within 5% | area 33,592.3 um2 in every view; power and leakage within 0.00% of the analysis | own script, R6 make run, c7925bb |
+| Setup at SS, 1.0 GHz | 0 ps slack | +134.2 ps (func), +3.40 ns (shift) | R7r sign-off, 8de5fb4 |
+| Hold at FF | 0 ps slack | +10.9 ps (func and shift); +17.0 ps at TT, +21.0 ps at SS | R7r sign-off, 8de5fb4 |
+| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 245.1 ps against 320 ps at SS | R7r sign-off, 8de5fb4 |
+| Clock pin slew at TT | at most 60 ps (sign-off) | 52.1 ps | R7r sign-off, 8de5fb4 |
+| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R7r sign-off, 8de5fb4 |
+| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R7r sign-off, 8de5fb4; `make chain` in CI, 636675b |
+| Clock insertion at SS | at most 350 ps (320 ps for the block) | 285.4 ps over every sink, SRAMs included | own script, R7 make run, 8de5fb4 |
+| Clock skew at SS | at most 80 ps | 66.6 ps over every sink; port skew 44.9 ps (sign-off, limit 50 ps) | own script, R7 make run, 8de5fb4; R7r sign-off, 8de5fb4 |
+| Input register lead at SS | 35 ps within 10 ps, port registers within 50 ps of the mean | 36.6 ps; input registers 218.8 to 234.4 ps, the earliest 44.9 ps before the mean register clock | own script, R7 make run, 8de5fb4; R7r sign-off, 8de5fb4 |
+| Clock network power at TT | at most 7.5 mW | 4.27 mW (11.21 mW at release 1.2) | R7r sign-off, 8de5fb4 |
+| Total power against the clock saving | lower by at least the clock saving | 6.83 mW lower for a clock saving of 6.94 mW, **missed** by 0.11 mW (registers +0.14 mW) | R7r sign-off, 8de5fb4 |
+| Static IR drop | 2% per rail | 1.05% VDD, 0.92% VSS | R7r sign-off, 8de5fb4 |
+| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R7r sign-off, 8de5fb4 |
+| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R7r sign-off, 8de5fb4 |
+| SLVT share | at most 28% of cells | 12.3% | own script, R7 make run, 8de5fb4 |
+| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (1.7 ps), the integration SDC's drivers and loads (1.4 ps) and 300 ps with 80 fF (5.6 ps) | own script, R7 make run, 8de5fb4 |
+| Two abutted instances, SS, TT and FF | setup and hold met | met flat and with the views; boundary hold +140.6 ps (SS), +89.1 ps (TT) and +59.2 ps (FF) flat, every port class with the views within 2.6 ps of flat | own script, R7 make run, 8de5fb4 |
+| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +10.9 ps at FF | own script, R7 make run, 8de5fb4 |
+| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own script, R7 make run, 8de5fb4 |
+| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains | own script, R7 make run, 8de5fb4 |
+| Cells | about 48,000 estimated | 27,284 after synthesis, 28,949 routed, 1,292 of them hold buffers (1,464 at release 1.2) | S1, 77b9b17; R7, 5514f95 |
+| Line and branch coverage | 90% | 100% and 100% | R7r sign-off, 8de5fb4 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R7r sign-off, 8de5fb4 |
+| Power | (recorded) | 50.91 mW on the workload at TT (57.74 mW at release 1.2); in the views 46.60, 50.31 and 57.56 mW at SS, TT and FF, SRAMs counted as in sign-off | R7r sign-off, 8de5fb4; views R7v, 30237da |
+| Views' area and power | die area, power of the own analysis within 5% | area 33,592.3 um2 in every view; power and leakage within 0.00% of the analysis | own script, R7 make run, 8de5fb4 |
 
 The RTL is frozen at commit 77b9b17 (NEIGHBORS = 8, L = 1,559, 3,735 um2 of
 standard cells, outline 259.2 x 129.6 um).
 
 ## Closed and open at 1.3
 
-Closed at 1.3 (figures of R6r):
+Closed at 1.3 (figures of R7r):
 
-- Clock network power: 4.28 mW at TT on the workload, against 11.21 mW and the
+- Clock network power: 4.27 mW at TT on the workload, against 11.21 mW and the
   target of 7.5 mW. The tree is built for power: builder leaves merged into
   leaves of up to 40 registers within 30 um, leaf buffers the smallest LVT
   buffer that keeps 60 ps at SS, LVT BUFx12f above the leaves, LVT BUFx2
   padding and no dummy loads. The clock buffers fell from 958 SLVT BUFx12 to
-  530 (runs/release-1.3.rst, with the breakdown by level and branch before
-  and after from `make clock-power`). Insertion stays at 286.6 ps and skew at
-  73.9 ps, under 320 ps and 80 ps.
+  531 (runs/release-1.3.rst, with the breakdown by level and branch before
+  and after from `make clock-power`). Insertion is 285.4 ps and skew 66.6 ps,
+  under 320 ps and 80 ps.
+- Input registers: each input leaf is set on the lead by itself, with whole
+  delay buffers and then the flavour of its buffer and of one more delay
+  buffer. The lead is 36.6 ps at SS on extracted parasitics, against 35 ps
+  within 10 ps, every port register lies within sign-off's 50 ps of the mean
+  register clock (44.9 ps at SS), and the sign-off configuration no longer
+  lists the input registers as clocked apart.
+- Hold buffers: 1,292, against 2,593 in the first build of release 1.3 (run
+  R6) and 1,464 at release 1.2. The last hold repair's margin is 11.5 ps in
+  place of 13 ps, which left the scan links inside a leaf, at about 12 ps,
+  without a delay cell, and the global route repair takes the delay cells in
+  place of BUFx2. Hold at FF is +10.9 ps.
 - The SRAMs are counted in the Liberty views as sign-off counts them, their
   Liberty power plus 4 mW each, so six views add up to what six blocks sign
-  off (50.57 mW at TT in the views, 51.17 mW in sign-off).
-- The input register lead is set on the mean of the other port registers and
-  shown by the clock tree check: 36.2 ps at SS on extracted parasitics,
-  against 35 ps within 10 ps.
+  off (50.31 mW at TT in the views, 50.91 mW in sign-off).
 
 Closed at 1.2 and standing at 1.3:
 
@@ -107,19 +117,16 @@ Closed at 1.1 and 1.0 and standing at 1.3:
 
 Open at 1.3:
 
-- The stream input registers are still listed in the sign-off configuration
-  as clocked apart. Their mean lead is on target, but they spread over
-  22.6 ps, and the earliest 13 sit 52.1 ps before the mean register clock at
-  SS, 2.1 ps past the 50 ps within which sign-off holds port registers (first
-  sign-off run of R6). Padding the earliest input leaves needs a new tree and
-  route, which was not run.
-- The total power fell by 6.57 mW, 0.36 mW less than the clock saving of
-  6.93 mW, so the hold buffers and logic took back 5% of it: registers
-  +0.14 mW and logic +0.23 mW. The hold buffers rose from 1,464 to 2,593,
-  mostly on scan links (1,133) and shift paths (1,002) inside the larger
-  leaves, where the last hold repair's 13 ps margin now catches 1,219
-  endpoints. A second attempt (leaves balanced on hold, or chains stitched
-  across fewer leaf pairs) was not run.
+- The total power fell by 6.83 mW, 0.11 mW less than the clock saving of
+  6.94 mW (98.4% of it). The hold buffers and the logic take none of it back
+  (logic 6.73 mW against 6.75 mW at release 1.2), but the registers take
+  0.14 mW more, since the smaller LVT leaf buffers give their clock pins
+  52.1 ps of transition at TT in place of 27.6 ps. A tree stage with faster
+  leaves (a 40 ps target in place of 60 ps) gave the registers 0.11 mW less
+  and the clock network 0.43 mW more, a higher total, and was not built.
+- The input leaves' setting leaves gaps of up to 13 ps between its choices,
+  and a leaf that starts after its goal is only printed (design review R13,
+  R14). The margin of sign-off's port skew at SS is 5.1 ps.
 - The weaknesses of section 9 of the integration notes, among them a static
   IR analysis only, a DRC deck run on part of the die and LVS by tracing.
 
@@ -145,15 +152,17 @@ floorplan check and the scan shift simulation.
 in build/views/), runs the whole `signoff` command and then every own check,
 including `make check-bad-inputs`, which gives each own check a bad input that
 it must reject, and `make views-manifest`, which lists every view with its
-checksum. `make signoff SIGNOFF_FLAGS="--record --release" VIEWS_RUN=name`
-judges under the release bars, writes runs/signoff.csv and names the run in
-the views. `make views-commit` copies the text views into views/, which the
-sign-off run compares with those it builds. From a clean checkout, `make
+checksum. `make signoff SIGNOFF_FLAGS=--record VIEWS_RUN=name` writes
+runs/signoff.csv and names the run in the views, and `signoff run
+signoff/kortrijk_spn.toml --release --out build/signoff/release`, in a run of
+its own, then judges under the release bars against that record. `make
+views-commit` copies the text views into views/, which the sign-off run
+compares with those it builds. From a clean checkout, `make
 signoff` took 206 minutes at 8 threads for release 1.1, most of it in the
 detailed routes of the route stage, the ECO round and the last hold repair. At
-release 1.3 the stages from the clock tree to the GDS took 142 minutes, the
+release 1.3 the stages from the clock tree to the GDS took 125 minutes, the
 views stage 13 minutes and the sign-off run with every own check 28 minutes
-(run R6). `make clock-power` reports the clock network's power at TT by level,
+(run R7). `make clock-power` reports the clock network's power at TT by level,
 branch and cell, with the clock wires by layer. Other targets are `make
 cases`, `make bench`, `make chain`, `make synth`, `make place`, `make cts`,
 `make route`, `make eco` (the ECO round and the last hold repair), `make gds`
