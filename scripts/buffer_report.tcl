@@ -99,6 +99,9 @@ proc classify {source load} {
   if {$load_master eq "port"} {
     return "output ports"
   }
+  if {$load_pin eq "SI" && [string match spare_* $load_name]} {
+    return "scan links into spare flops"
+  }
   if {$load_pin eq "SI"} {
     return "scan links"
   }
@@ -197,3 +200,24 @@ foreach {pattern role} $roles {
 }
 puts [format "%-36s %8d" Total $total]
 puts "Clock tree buffer cells: [dict keys $role_masters]"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+set spare_kinds {}
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_([a-z0-9]+)_} [$inst getName] -> cluster kind]} {
+    dict incr spare_kinds "$kind [[$inst getMaster] getName]"
+    dict set clusters $cluster 1
+  }
+}
+puts "\nSpare cells by kind, in [dict size $clusters] clusters\n"
+set total 0
+foreach key [lsort [dict keys $spare_kinds]] {
+  lassign $key kind master
+  puts [format "%-8s %-24s %8d" $kind $master [dict get $spare_kinds $key]]
+  incr total [dict get $spare_kinds $key]
+}
+puts [format "%-33s %8d" Total $total]

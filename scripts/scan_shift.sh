@@ -90,6 +90,14 @@ awk -v chains=8 -v plusargs="$work/plusargs.txt" '
     next
   }
 
+  /^# spare flops on chain [0-9]+: / {
+    if (NF != 7 || $7 !~ /^[0-9]+$/ || ($6 + 0) >= chains)
+      error("cannot parse: " $0)
+    else
+      spares_of[$6 + 0] = $7
+    next
+  }
+
   NF == 4 && $1 ~ /^[0-9]+$/ && $2 ~ /^[0-9]+$/ && $3 ~ /^[01]$/ {
     if ($1 >= chains)
       error("chain " $1 " does not exist")
@@ -105,6 +113,8 @@ awk -v chains=8 -v plusargs="$work/plusargs.txt" '
     else
       seen[$4] = $1
     count[$1]++
+    if ($4 ~ /^spare_/)
+      spare_count[$1]++
     listed++
     next
   }
@@ -124,6 +134,11 @@ awk -v chains=8 -v plusargs="$work/plusargs.txt" '
         errors++
         print "scan_shift: chain " chain " holds " count[chain] + 0 " flops, its header gives " \
               length_of[chain] " and parity " parity_of[chain]
+      }
+      if ((chain in spares_of) && spare_count[chain] != spares_of[chain]) {
+        errors++
+        print "scan_shift: chain " chain " holds " spare_count[chain] + 0 " spare flops, its header gives " \
+              spares_of[chain]
       }
       printf "+length%d=%d +parity%d=%d\n", chain, length_of[chain], chain,
              parity_of[chain] > plusargs

@@ -33,6 +33,12 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 global_placement -timing_driven -density $place_density
 
+# Spare clusters are sited on the logic that repair has buffered, so that its
+# slew buffers in the channels lie within their reach too
+estimate_parasitics -placement
+repair_design
+
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ============================================================================
@@ -53,6 +59,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 require_legal_macros
+
+lassign [spare_reach] reach far_cell far_cluster
+puts [format "Spare reach: %.1f um, %s to cluster %s" $reach $far_cell $far_cluster]
+if {$reach > $spare_reach} {
+  set far_box [[$block findInst $far_cell] getBBox]
+  error [format "%s at (%.1f, %.1f) lies %.1f um from spare cluster %s, over %.1f um" \
+    $far_cell [expr {[$far_box xMin] / double([$block getDefUnits])}] \
+    [expr {[$far_box yMin] / double([$block getDefUnits])}] \
+    $reach $far_cluster $spare_reach]
+}
 
 connect_supplies
 require_supplies

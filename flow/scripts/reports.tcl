@@ -126,6 +126,8 @@ proc cell_summary {} {
   set hold_buffers 0
   set clock_buffers 0
   set cell_area 0.0
+  set spare_cells 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -142,6 +144,10 @@ proc cell_summary {} {
     if {[string match clkbuf* [$inst getName]]} {
       incr clock_buffers
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   puts "Standard cells   $cells"
@@ -149,6 +155,9 @@ proc cell_summary {} {
   puts [format "SLVT share       %.1f %%" [expr {100.0 * $fast_cells / $cells}]]
   puts "Clock buffers    $clock_buffers"
   puts "Hold buffers     $hold_buffers"
+  puts [format "Spare cells      %d, %.1f um2, ties included" $spare_cells $spare_area]
+  lassign [spare_reach] reach far_cell far_cluster
+  puts [format "Spare reach      %.1f um, %s to cluster %s" $reach $far_cell $far_cluster]
   report_design_area
   return [expr {100.0 * $fast_cells / $cells}]
 }

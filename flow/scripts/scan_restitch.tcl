@@ -148,13 +148,14 @@ dict for {chain members} $chain_members {
   $gate_input connect $source
 }
 
-# Buffers that placement repair put on old links and that now drive nothing
+# Buffers that placement repair put on old links and that now drive nothing.
+# Spare buffers drive nothing either and are kept by their dont_touch.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -179,6 +180,14 @@ puts $file "# chain position inversions instance"
 dict for {chain members} $chain_members {
   set length [llength $members]
   puts $file "# chain $chain: scan_in\[$chain\] -> $length flops -> scan_out\[$chain\], inverted [expr {$length % 2}]"
+}
+# Spare flops are a class of their own, for the tests that the chip runs
+dict for {chain members} $chain_members {
+  set spares 0
+  foreach inst $members {
+    incr spares [string match spare_* [$inst getName]]
+  }
+  puts $file "# spare flops on chain $chain: $spares"
 }
 puts $file [join $chain_text \n]
 close $file

@@ -236,6 +236,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [llength [lindex $chains $chain]]
   puts $file "# chain $chain: scan_in\[$chain\] -> $length flops -> scan_out\[$chain\], inverted [expr {$length % 2}]"
 }
+# Spare flops are a class of their own, for the tests that the chip runs
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set spares 0
+  foreach flop [lindex $chains $chain] {
+    incr spares [string match spare_* [[lindex $flop 0] getName]]
+  }
+  puts $file "# spare flops on chain $chain: $spares"
+}
 puts $file [join $chain_text \n]
 close $file
 

@@ -128,6 +128,51 @@ set signal_layers    {M2 M7}
 set clock_layers     {M4 M7}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Every logic cell and register lies within spare_reach (Manhattan) of a
+# cluster that holds every kind. Sites are picked on bins of spare_bin with
+# the smaller spare_cover, which leaves room for the bins and legalisation.
+set spare_reach     30.0
+set spare_cover     20.0
+set spare_bin       4.0
+set spare_row_width 5.0
+
+# A metal-only change takes spares within eco_reach of the registers that
+# its gates read and feed, twice the distance that the clusters keep
+set eco_reach       60.0
+
+# The ties hold the inputs: NAND and AND legs high, the rest low, and the
+# flops' D pins and the AO22 inputs on a second low tie
+set spare_ties {
+  high TIEHIx1_ASAP7_75t_L
+  low  TIELOx1_ASAP7_75t_L
+  data TIELOx1_ASAP7_75t_L
+}
+
+# Inverters and NOR2 are the commonest cells of the synthesised netlist
+# (5,912 and 3,863), and a condition on register states maps to NOR2 and AND2,
+# since the scan flops give only QN
+# kind   master                 count  tie
+set spare_kinds {
+  inv    INVx2_ASAP7_75t_L      3      low
+  buf    BUFx2_ASAP7_75t_L      1      low
+  nand2  NAND2x1_ASAP7_75t_L    2      high
+  nor2   NOR2x1_ASAP7_75t_L     4      low
+  and2   AND2x2_ASAP7_75t_L     3      high
+  or2    OR2x2_ASAP7_75t_L      1      low
+  aoi21  AOI21x1_ASAP7_75t_L    1      high
+  oai21  OAI21x1_ASAP7_75t_L    1      low
+  aoi22  AOI22x1_ASAP7_75t_L    1      high
+  oai22  OAI22x1_ASAP7_75t_L    1      low
+  ao22   AO22x1_ASAP7_75t_L     2      data
+  xor2   XOR2x1_ASAP7_75t_L     1      low
+  xnor2  XNOR2x1_ASAP7_75t_L    1      high
+  flop   SDFHx1_ASAP7_75t_L     2      data
+}
+
+# ============================================================================
 # Procedures
 # ============================================================================
 
@@ -244,6 +289,62 @@ proc require_legal_macros {} {
       }
     }
   }
+}
+
+# Worst distance from a logic cell or register to the farthest cell of its
+# nearest spare cluster, as {distance cell cluster} in microns. The farthest
+# member of a cluster from a point follows from the extremes of x + y and
+# x - y over the members.
+proc spare_reach {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set clusters {}
+  set points {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[regexp {^spare_([0-9]+)_} $name -> cluster]} {
+      set sum [expr {$x + $y}]
+      set difference [expr {$x - $y}]
+      if {![dict exists $clusters $cluster]} {
+        dict set clusters $cluster [list $sum $sum $difference $difference]
+      }
+      lassign [dict get $clusters $cluster] low_sum high_sum low_difference high_difference
+      dict set clusters $cluster [list \
+        [expr {min($low_sum, $sum)}] [expr {max($high_sum, $sum)}] \
+        [expr {min($low_difference, $difference)}] [expr {max($high_difference, $difference)}]]
+      continue
+    }
+    lappend points $name $x $y
+  }
+  if {[dict size $clusters] == 0} {
+    error "no spare clusters in the design"
+  }
+  set worst {-1 none none}
+  foreach {name x y} $points {
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    set nearest -1
+    dict for {cluster extremes} $clusters {
+      lassign $extremes low_sum high_sum low_difference high_difference
+      set distance [expr {max($sum - $low_sum, $high_sum - $sum,
+                              $difference - $low_difference, $high_difference - $difference)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $cluster
+      }
+    }
+    if {$nearest > [lindex $worst 0]} {
+      set worst [list $nearest $name $nearest_cluster]
+    }
+  }
+  return [list [expr {[lindex $worst 0] / double($dbu)}] [lindex $worst 1] [lindex $worst 2]]
 }
 
 # Fails on any endpoint or port that the constraints leave untimed

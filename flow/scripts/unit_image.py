@@ -16,7 +16,18 @@ from picture import lef_files, save_image  # noqa: E402
 platform = os.environ["PLATFORM_DIR"]
 build = os.environ["FLOW_BUILD"]
 image = os.environ.get("UNIT_IMAGE", f"{build}/6_final_units.png")
-design = f"{build}/6_final.def"
+design = os.environ.get("UNIT_DEF", f"{build}/6_final.def")
+
+# A change on spares lists the cells it uses and the nets it routes, one
+# "cell NAME" or "net NAME" a line, which the picture draws over the units
+highlight = {"cell": set(), "net": set()}
+if os.environ.get("UNIT_HIGHLIGHT"):
+    with open(os.environ["UNIT_HIGHLIGHT"]) as listing:
+        for line in listing:
+            words = line.split()
+            if len(words) != 2 or words[0] not in highlight:
+                raise RuntimeError(f"unparsed line in {listing.name}: {line.rstrip()}")
+            highlight[words[0]].add(words[1])
 
 lef_paths = lef_files(platform)
 
@@ -70,10 +81,12 @@ groups = {
     "guidance_delay":   ("Guidance delay",          0x8c564b),
     "guidance_stages":  ("Guidance pipeline",       0xf2c230),
     "output":           ("Output",                  0x0b2a6f),
+    "spares":           ("Spare cells",             0x00c853),
     "clock":            ("Clock tree",              0x000000),
     "hold":             ("Hold buffers",            0x808080),
     "buffers":          ("Port and repair buffers", 0x4f6d7a),
     "physical":         ("Fill and tap",            0xeeeeee),
+    "changed":          ("Changed by the ECO",      0x00e5ff),
     "unmatched":        ("No unit",                 0xff00ff),
 }
 data_units = list(groups)[:11]
@@ -82,6 +95,7 @@ data_units = list(groups)[:11]
 # clock gates (u_gate_*) ahead of every unit prefix
 rules = [
     ("physical",        r"(FILLER|TAP|PHY_EDGE_ROW)_"),
+    ("spares",          r"spare_\d+_"),
     ("clock",           r"clkbuf|clkload|clk_|u_gate_"),
     ("hold",            r"hold\d"),
     ("buffers",         r"(input|output|place|rebuffer|wire|load_slew|max_length|clone|split)\d"),
@@ -150,6 +164,7 @@ if unknown:
 connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 fanin = collections.defaultdict(set)
 fanout = collections.defaultdict(set)
+net_cells = {}
 nets = 0
 with open(design) as text:
     for line in text:
@@ -174,6 +189,7 @@ with open(design) as text:
             continue
 
         pins = connection.findall(header.split("+")[0].rstrip(";"))
+        name = header.split()[1].replace("\\", "")
         header = None
         nets += 1
         drivers = []
@@ -192,6 +208,8 @@ with open(design) as text:
             for load in loads:
                 fanin[load].add(driver)
                 fanout[driver].add(load)
+        if name in highlight["net"]:
+            net_cells[name] = drivers + loads
     else:
         raise RuntimeError(f"NETS section of {design} does not end")
 
@@ -235,6 +253,12 @@ for name, group in group_of.items():
         by_netlist[group] += 1
     colour_of[name] = group
 
+missing = (highlight["cell"] - set(masters)) | (highlight["net"] - set(net_cells))
+if missing:
+    raise RuntimeError(f"listed cells or nets not in {design}: {sorted(missing)[:5]}")
+for name in highlight["cell"]:
+    colour_of[name] = "changed"
+
 # ============================================================================
 # Cells per unit
 # ============================================================================
@@ -274,6 +298,15 @@ for name, group in colour_of.items():
 die = top.bbox()
 sheet.shapes(die_layer).insert(die)
 
+# Changed nets as lines from their driver to each load
+for name, cells in net_cells.items():
+    if len(cells) < 2:
+        continue
+    start = boxes[cells[0]].center()
+    for cell in cells[1:]:
+        path = pya.Path([start, boxes[cell].center()], round(0.4 / picture.dbu))
+        sheet.shapes(layers["changed"]).insert(path)
+
 font = pya.TextGenerator.default_generator()
 
 
@@ -296,7 +329,10 @@ for name in srams:
 # Legend
 # ============================================================================
 
-entries = [(legend, fill, layers[group], totals[group]) for group, (legend, fill) in groups.items()]
+entries = [
+    (legend, fill, layers[group], totals[group]) for group, (legend, fill) in groups.items()
+    if group != "changed" or highlight["cell"]
+]
 entries.append(("SRAM macro", None, sram_layer, len(srams)))
 
 columns = 4
