@@ -17,6 +17,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ============================================================================
 # Verification
@@ -65,10 +66,13 @@ check-bad-inputs:
 OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-views views-manifest \
               check-bad-inputs
 
+# The rehearsal of a metal-only change follows the release's own sign-off,
+# with a sign-off run of its own
 signoff: gds views
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/kortrijk_spn || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k metal-eco-directed metal-eco-bad-inputs metal-eco-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -78,4 +82,4 @@ signoff: gds views
 ci: function fourstate chain place early check-floorplan scan-shift
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/metal_eco
