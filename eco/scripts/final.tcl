@@ -92,12 +92,12 @@ foreach net [$block getNets] {
   }
 }
 sta::redirect_file_begin $report_dir/6_final_changed.rpt
+# The worst setup slack of every corner is SS's and the worst hold FF's
 puts [format "%-60s %10s %10s" Endpoint "Setup SS" "Hold FF"]
 foreach endpoint [lsort $endpoints] {
-  set setup [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $endpoint]] 0]
-  set hold [lindex [find_timing_paths -path_delay min -scenes ff -to [get_pins $endpoint]] 0]
-  puts [format "%-60s %10.1f %10.1f" $endpoint [sta::time_sta_ui [$setup slack]] \
-    [sta::time_sta_ui [$hold slack]]]
+  set pin [get_pins $endpoint]
+  puts [format "%-60s %10.1f %10.1f" $endpoint [get_property $pin slack_max] \
+    [get_property $pin slack_min]]
 }
 sta::redirect_file_end
 
