@@ -101,14 +101,14 @@ set_load 10 $scan_outputs
 # is the insertion delay below after the edge at the clk pin, so every delay
 # carries that insertion. A minimum input delay of 0 at the pin would read as
 # a hold miss of about the insertion delay. The insertions are those of the
-# release 1.3 views, with their netlist and SPEF, and make views-manifest
+# release 1.4 views, with their netlist and SPEF, and make views-manifest
 # fails when the views give others.
 # kortrijk_spn_insertion set beforehand replaces them.
 # corner  insertion
 set kortrijk_spn_insertions {
-  ss      257.2
-  tt      193.7
-  ff      158.4
+  ss      273.4
+  tt      205.8
+  ff      168.1
 }
 if {![dict exists $kortrijk_spn_insertions $kortrijk_spn_corner]} {
   error "integration.sdc: kortrijk_spn_corner is '$kortrijk_spn_corner', not ss, tt or ff"

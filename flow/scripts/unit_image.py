@@ -81,13 +81,13 @@ groups = {
     "guidance_delay":   ("Guidance delay",          0x8c564b),
     "guidance_stages":  ("Guidance pipeline",       0xf2c230),
     "output":           ("Output",                  0x0b2a6f),
-    "spares":           ("Spare cells",             0x00c853),
+    "spares":           ("Spare cells",             0x00e5ff),
     "clock":            ("Clock tree",              0x000000),
     "hold":             ("Hold buffers",            0x808080),
     "buffers":          ("Port and repair buffers", 0x4f6d7a),
     "physical":         ("Fill and tap",            0xeeeeee),
-    "changed":          ("Changed by the ECO",      0x00e5ff),
-    "unmatched":        ("No unit",                 0xff00ff),
+    "changed":          ("Changed by the ECO",      0xff00ff),
+    "unmatched":        ("No unit",                 0x4e342e),
 }
 data_units = list(groups)[:11]
 
