@@ -4,6 +4,8 @@
 # ============================================================================
 
 ECO_PATCH   ?= eco/rehearsal.patch
+# Spares that the router could not reach for this change, if any
+ECO_PASS_OVER ?= $(basename $(ECO_PATCH)).pass_over
 ECO_DIR     := build/metal_eco
 ECO_OUT     := $(abspath $(ECO_DIR))
 ECO_SOURCE  := $(ECO_OUT)/source
@@ -56,8 +58,9 @@ metal-eco: gds
 	    --top kortrijk_spn --files design.json --kinds $(ECO_OUT)/kinds.json \
 	    --out $(ECO_OUT)/cones.json)
 	$(call flow_stage,metal_eco_rewire,$(ECO_OUT)/6_eco_netlist.odb, \
-	  $(ECO_OUT)/cones.json $(FINAL_ODB) $(ECO_SCRIPTS)/rewire.tcl $(FLOW_SCRIPTS)/settings.tcl, \
-	  env $(ECO_ENV) ECO_CONES=$(ECO_OUT)/cones.json \
+	  $(ECO_OUT)/cones.json $(FINAL_ODB) $(ECO_SCRIPTS)/rewire.tcl $(FLOW_SCRIPTS)/settings.tcl \
+	  $(wildcard $(ECO_PASS_OVER)), \
+	  env $(ECO_ENV) ECO_CONES=$(ECO_OUT)/cones.json ECO_PASS_OVER=$(abspath $(ECO_PASS_OVER)) \
 	    openroad -no_init -exit $(ECO_SCRIPTS)/rewire.tcl)
 	$(call flow_stage,metal_eco_route,$(ECO_OUT)/6_final.odb, \
 	  $(ECO_OUT)/6_eco_netlist.odb $(ECO_OUT)/eco_nets.txt $(ECO_SCRIPTS)/route.tcl, \

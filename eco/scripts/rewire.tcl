@@ -124,13 +124,30 @@ proc clock_gate_of {iterm} {
   }
 }
 
+# Spares whose pins the router could not reach on this database are listed
+# with the change and passed over
+set pass_over {}
+if {[info exists ::env(ECO_PASS_OVER)] && [file exists $::env(ECO_PASS_OVER)]} {
+  set file [open $::env(ECO_PASS_OVER)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(spare_\S+)} $line -> name]} {
+      if {[$block findInst $name] eq "NULL"} {
+        error "spare $name of $::env(ECO_PASS_OVER) is not in the database"
+      }
+      lappend pass_over $name
+    }
+  }
+  close $file
+  puts "Spares passed over: $pass_over"
+}
+
 # Free spares by kind, with their places
 set free {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} {
     continue
   }
-  if {$kind eq "tie"} {
+  if {$kind eq "tie" || [$inst getName] in $pass_over} {
     continue
   }
   if {$kind eq "flop"} {
