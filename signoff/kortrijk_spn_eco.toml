@@ -105,12 +105,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nets whose pins the rehearsal alters: the 81 routed again
+# The nets whose pins the rehearsal alters: the 82 routed again
 # (build/metal_eco/eco_nets.txt) and the 3 outputs of the gates that it frees,
 # whose wires are removed with them
 [[goal]]
 figure = "nets_rerouted"
-max    = 84
+max    = 85
 
 # The block keeps 10 ps of hold at FF for the chip, over every path
 [[goal]]
