@@ -117,7 +117,8 @@ python3 - "$netlist" "$first" <<'EOF'
 import re, sys
 path, instance = sys.argv[1], sys.argv[2]
 text = open(path).read()
-escaped = re.escape(instance if instance.startswith("\\") else "\\" + instance)
+# A plain name (a spare flop) stands without the escape of a bus bit's name
+escaped = r"\\?" + re.escape(instance.lstrip("\\"))
 pattern = re.compile(r"(\S+\s+" + escaped + r"\s*\((?:(?!\);).)*?\.SI\()([^)]*)(\))", re.S)
 text, count = pattern.subn(r"\g<1>1'b0\3", text, count=1)
 if count != 1:
