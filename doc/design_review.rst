@@ -4,11 +4,13 @@ Kortrijk-SPN design review
 
 The plan was reviewed against the requirements before design work started, and
 again later by a second reading of the plan. The clock tree of release 1.3 was
-reviewed the same way (R9 to R12), on the tree stage of run R6, and so were
-its input leaf setting and hold margins (R13 to R15), on the scripts of run
-R7. Each finding was worked as a concrete case. The table gives each case,
-its severity, the fix or the reason for none, and the testbench run or flow
-run that covers it. The run names are the ``+test`` names of the testbench.
+reviewed the same way (R9 to R12), on the tree stage of run R6, and so were its
+input leaf setting and hold margins (R13 to R15), on the scripts of run R7, and
+the spare cells and metal-only change stage of release 1.4 (E1 to E5), on the
+plan before run R8. Each finding was worked as a concrete case. The table gives
+each case, its severity, the fix or the reason for none, and the testbench run
+or flow run that covers it. The run names are the ``+test`` names of the
+testbench.
 
 1. Findings
 ===========
@@ -93,6 +95,25 @@ The findings and their fixes are listed below.
          1.5 ps for the data reroute after it, which took              +10 ps, at the same margin                            hold at FF
          1.3 ps from one path in R3 and gave 0.4 ps to the
          same path in R4
+   E1    Spare flops off the chains fail the scan shift run  High      Spare flops are scan flops with D tied, stitched      Scan shift and floorplan check
+         and the floorplan check, and a used spare flop                and clocked like every other flop, and listed by      on the R8 placement, chain
+         would be a register on no chain                               chain in the chain list                               list of R8
+   E2    A frozen table that keeps base layers, pins and     High      The table keeps the clock tree too and excepts        Rehearsal E8, frozen 
+         outline only, with an exception for a flop's                  nothing that a correct change leaves alone. A gate
+         clock pin, fails on a correct change, and a tie               that the change frees gets tied inputs, and every
+         cell that loses its last load reads as removed                tie cell keeps a load
+   E3    A plain incremental detailed route moves wires      High      Only the changed nets are routed, with every other    Rehearsal E8, nets_rerouted
+         that the change did not touch, which once moved               net held as special wiring, and the goals bound the   and hold at FF over the block
+         slack by up to 7 ps against 1.5 ps of hold                    rerouted nets and the hold at FF of the whole block
+         headroom at FF, and no goal would see it
+   E4    With the released design description, the RTL,      High      make writes a design description for the patched      Rehearsal E8, and the 
+         bench and gate simulation checks judge the                    copy, and an own script runs the directed test on     directed test's failing run on
+         released RTL, and nothing runs the directed test              the released RTL, the changed RTL and the netlist     the released RTL
+         on a netlist                                                  of the changed layout
+   E5    Views committed after the judged runs make the      Medium    Release 1.3's order: views, integration SDC,          R8r rebuilt, E8 record 
+         rebuilt check compare release 1.3's views with                views-commit, then the recorded run with the change
+         1.4's, and the change's record has no row until it            and the release run
+         is recorded
    ====  ==================================================  ========  ====================================================  ==============================
 
 2. Smaller concerns

@@ -6,14 +6,15 @@ Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
 port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. Release 1.3 is run R7, which keeps the
-placed database of release 1.2 and builds the clock tree and every later
-stage again, recorded in *Release 1.3* with its first build, run R6.
-Releases 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are recorded in
-*Release 1.2*, *Release 1.1* and *Release 1.0*, and their layout runs in *R4:
-last hold repair with a margin for the reroute* and *R3: hold repair by cause
-and a shallower clock tree*. Figures marked R2 come from the earlier run of
-commit 2ee9bab and were not measured again.
+below names the run that gave it. Release 1.4 is run R8, which keeps the
+synthesis and floorplan of release 1.3, places spare cells after global
+placement and builds the placement and every later stage again, recorded in
+*Release 1.4* with the rehearsal of a metal-only change (run E8). Releases
+1.3 (run R7), 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are recorded in
+*Release 1.3*, *Release 1.2*, *Release 1.1* and *Release 1.0*, and their
+layout runs in *R4: last hold repair with a margin for the reroute* and *R3:
+hold repair by cause and a shallower clock tree*. Figures marked R2 come from
+the earlier run of commit 2ee9bab and were not measured again.
 
 1. Placement
 ============
@@ -480,12 +481,13 @@ length passes its input unchanged. The chains are listed below.
    Chain   Ports                      Flip-flops  scan_out against
                                                   scan_in
    ======  =========================  ==========  ================
-   0       scan_in[0], scan_out[0]    774         Same
-   1       scan_in[1], scan_out[1]    774         Same
-   2 to 7  scan_in[i], scan_out[i]    773 each    Inverted
+   0       scan_in[0], scan_out[0]    782         Same
+   1       scan_in[1], scan_out[1]    782         Same
+   2 to 7  scan_in[i], scan_out[i]    781 each    Inverted
    ======  =========================  ==========  ================
 
-The chains hold all 6,186 flip-flops. Their order is set by the layout flow,
+The chains hold all 6,250 flip-flops, 64 of them spares (section 10), which
+the chain list counts by chain. Their order is set by the layout flow,
 which stitches them again in clock leaf order after the tree, and the views
 folder holds the order with the inversion at every stage
 (kortrijk_spn_scan_chains.txt). Each chain end is gated with scan_en,
@@ -564,49 +566,51 @@ instead.
 9. Known weaknesses
 ===================
 
-The weaknesses known at release 1.3 are listed below with their figures.
+The weaknesses known at release 1.4 are listed below with their figures.
 
-.. table:: Known weaknesses, release 1.3
+.. table:: Known weaknesses, release 1.4
 
    =============================================  ==============================  ====================================
    Weakness                                       Figure                          Effect on the chip
    =============================================  ==============================  ====================================
-   Hold margin at FF                              +10.9 ps, a shift path from     0.9 ps over the +10 ps kept for
-                                                  the line buffer into the        the 4 to 6 ps by which flat timing
-                                                  window                          at a top can read worse
-   Input registers clocked ahead of the rest      36.6 ps before the mean of the  Uses setup margin at the inputs,
+   Hold margin at FF                              +11.0 ps, a scan link of the    1.0 ps over the +10 ps kept for
+                                                  guidance pipeline               the 4 to 6 ps by which flat timing
+                                                                                  at a top can read worse
+   Setup margin at SS on rst_n                    +41.6 ps behind two delay       The reset input's 500 ps budget
+                                                  cells of the last hold repair   has 41.6 ps left
+   Input registers clocked ahead of the rest      34.2 ps before the mean of the  Uses setup margin at the inputs,
                                                   other port registers at SS,     adds hold margin. The earliest is
-                                                  the earliest 44.9 ps before     5.1 ps inside sign-off's 50 ps
+                                                  the earliest 46.2 ps before     3.8 ps inside sign-off's 50 ps
                                                   the mean register clock
    Input register lead shrinks at fast corners    Set at SS. The input registers  One hold delay cell on most stream
-                                                  hang below the SLVT trunk,      inputs (149 hold buffers)
+                                                  hang below the SLVT trunk,      inputs (169 hold buffers)
                                                   whose wire delay does not
                                                   scale with the corner
-   Skew over every sink                           66.6 ps of 80 ps at SS          Mostly the input registers above
-   Register power with the slower clock edges     +0.14 mW, clock pins at 52.1    The total is 0.11 mW short of
-                                                  ps at TT in place of 27.6 ps    falling by the whole clock saving
-   Builder leaves wider than 30 um                Two leaves of the free-running  Their far clock pin sees 65 ps at
-                                                  branch span about 90 um         SS at the tree stage; 52.1 ps at
-                                                                                  TT in sign-off, limit 60 ps
-   Worst slew                                     245.1 ps of 320 ps at SS        A hold buffer and the scan_en
-                                                                                  wires decide it
-   Allowed clock offset, east instance later      +59.2 ps at FF                  Tight for a clock run west to east
+   Skew over every sink                           67.9 ps of 80 ps at SS          Mostly the input registers above
+   Pair with the views on scan_en to scan_out     10.1 ps (SS) and 10.7 ps (TT)   A chip timed with the views reads
+                                                  less setup slack than flat      that path pessimistic by up to
+                                                                                  10.7 ps
+   Register power with the slower clock edges     Clock pins at 50.0 ps at TT     The total is higher than with
+                                                                                  faster leaves
+   Spare flip-flops on the clock tree             64 sinks, 0.07 mW at their      Clock network 0.45 mW above
+                                                  clock pins                      release 1.3
+   Hold buffers out of reach of the spares        Up to 34.2 um from a cluster    A change at the west edge's hold
+                                                  at the west edge                buffers takes farther spares
+   Worst slew                                     246.3 ps of 320 ps at FF        A scan_en wire decides it
    Check arcs of the views carry the block's      5%, 10% on the SRAMs            A chip with other derates writes
    own derates                                                                    the views again
    Power in the views from one workload run       One seed, pipeline busy, no     Idle, bypass and shift power not
                                                   shift                           in the views
-   Nets driven by the SRAMs carry no activity     0.48 to 0.72 mW left out of     Views' power about 1.3% low
-   in the power analysis                          the views' power
    Clock tree arcs of the views from the timing   Ideal-ramp figures, moved by    A chip tree balanced to them is off
    model                                          the change of the mean          by the spread of the sinks' shift
                                                   register arrival with the clk
                                                   transition
    SRAM timing from a typical view only           Double derate, 10%              Paths at the SRAMs are estimates
-   SRAM power estimated                           11.92 mW Liberty plus 16.0 mW   Power and IR drop are estimates
-                                                  in sign-off and in the views
+   SRAM power estimated                           Liberty plus 16.0 mW in         Power and IR drop are estimates
+                                                  sign-off and in the views
    Activity without cell delays                   -                               Glitch power is left out
-   IR drop static, ideal supplies at M9           1.05% VDD, 0.92% VSS            Dynamic drop not analysed
-   DRC deck run on part of the die                68 of 338 windows, and 35,408   The chip's DRC can find markers
+   IR drop static, ideal supplies at M9           1.09% VDD, 0.96% VSS            Dynamic drop not analysed
+   DRC deck run on part of the die                68 of 338 windows, and 35,670   The chip's DRC can find markers
                                                   stock markers in 15 rules not   in the windows not run
                                                   judged
    LVS by tracing only                            No device extracted, SRAM as    The chip's LVS is the first with
@@ -629,3 +633,147 @@ in release 1.2 (*Release 1.2*). The clock network power of 11.2 mW and the
 views' SRAM power counted apart from sign-off are closed in release 1.3, and
 the input registers listed as clocked apart and the 2,593 hold buffers of its
 first build (R6) in its second (R7) (*Release 1.3*).
+
+10. Metal-only changes
+======================
+
+A logic change found after the chip's base masks are made can be made in
+metal and via masks alone, on the spare cells that every instance carries.
+The six instances are one macro, so a change on the macro changes all six.
+
+10.1 Spare cells
+----------------
+
+Each instance holds 32 clusters of spare cells, placed where the logic is, so
+that every register and logic cell lies within 30 um (Manhattan) of a cluster
+that holds every kind: 26.1 um on the placed database of run R8, to a
+guidance pipeline register at (227.8, 95.7). The last hold repair adds cells
+after that, and on the final database its buffers at the west edge lie up to
+34.2 um from a cluster (hold2912 at (22.3, 121.4)). The clock tree, which a
+metal-only change leaves as it is, is not counted. The specification gives the kinds of a
+cluster and the reasons for them (section 7.4). The clusters are listed below
+by the mean place of their cells, in um from the south-west corner of the die.
+
+.. table:: Spare clusters of one instance (run R8)
+
+   =======  ========  ========  =====================
+   Cluster  x (um)    y (um)    Place
+   =======  ========  ========  =====================
+   00          225.7     126.0  Scan pins, north edge
+   01          153.7      25.7  South band
+   02          193.6      21.6  South band
+   03          217.6      42.1  East region
+   04          229.6      73.8  East region
+   05          153.8      65.4  Channel B
+   06          249.6      49.7  East region
+   07          205.7      77.9  East region
+   08          249.7      98.1  East region
+   09          169.4      40.7  South band
+   10          169.6       2.5  South band
+   11           61.7      81.6  Channel A
+   12            5.9      77.9  Front end, west edge
+   13          209.7       9.9  East region
+   14          145.7      29.7  South band
+   15          157.6      89.8  Channel B
+   16           61.4     117.6  Channel A
+   17            5.8     106.0  Front end, west edge
+   18          201.9      57.8  East region
+   19            5.9      42.0  Front end, west edge
+   20          157.6     121.9  Channel B
+   21          205.6      93.9  East region
+   22          221.6      33.7  East region
+   23          237.8      73.9  East region
+   24           60.6      57.8  Channel A
+   25          141.6      14.0  South band
+   26          249.6     102.0  East region
+   27           17.6      73.9  Front end, west edge
+   28           45.6      29.9  South band
+   29           60.7     125.8  Channel A
+   30          161.2      61.6  Channel B
+   31          237.6      33.9  East region
+   =======  ========  ========  =====================
+
+Every spare is LVT. The gates and ties are dont_touch in the database, and
+the spare flip-flops are on the scan chains like every other flip-flop
+(section 7), so a chip's scan patterns shift through them. A spare gate drives
+nothing and its inputs are tied, so it only leaks. A spare flip-flop takes
+the clock of its leaf. At TT, with the clock running, the spare flip-flops
+take 0.073 mW at their clock pins and the spares leak 0.001 mW (0.81 uW in
+the gates, 0.17 uW in the flip-flops), from scripts/spare_report.tcl on the
+final database of run R8.
+
+10.2 The change stage
+---------------------
+
+``make metal-eco`` makes a change from a patch against the released
+repository (ECO_PATCH, by default the rehearsal eco/rehearsal.patch), with
+the released database build/flow/6_final.odb left as it is. It needs the
+released build folder, which ``make signoff`` rebuilds from a clean checkout,
+and writes build/metal_eco:
+
+.. table:: Steps of the change stage
+
+   ================  ==============================================================
+   Step              Result
+   ================  ==============================================================
+   Source            A copy of the project with the patch applied, its design
+                     description and its directed cases
+   Synthesis         The changed RTL's netlist, the same flow as the release
+   Cones             The registers whose next state changed, found by proof, and
+                     their fan-in cones, cut at registers, ports and macros, mapped
+                     onto the spare kinds alone and proven by SAT
+   Rewiring          Each gate on the nearest free spare of its kind, within
+                     60 um of the registers it reads and feeds, each new register on
+                     a spare flip-flop of the same clock gate; logic that the
+                     change frees gets tied inputs, and every tie keeps a load
+   Routing           The changed nets routed with every other net held as special
+                     wiring, and each other net's wiring compared with the released
+                     database's
+   Views             DEF, netlist, SPEF for each corner, GDS, timing reports and the
+                     unit picture with the change
+   ================  ==============================================================
+
+The stage stops, naming the kind and the place, when a cone needs more spares
+of a kind than lie within reach. ``make metal-eco-directed`` runs the patch's
+directed test on the released RTL, where it must fail, and on the changed RTL
+and the netlist of the changed layout, where it must pass, and ``make
+metal-eco-signoff`` runs the sign-off command with the change's configuration
+(signoff/kortrijk_spn_eco.toml), whose frozen table keeps the base layers,
+pins, outline and clock tree of the released database.
+
+.. table:: Steps of the rehearsal E8 on the database of run R8, 4 threads (s)
+
+   ======  =========  =====  ========  =======  =====  ====  =======
+   Source  Synthesis  Cones  Rewiring  Routing  Views  GDS   Picture
+   ======  =========  =====  ========  =======  =====  ====  =======
+   0.8     42.3       21.9   4.0       856.0    73.8   12.0  14.7
+   ======  =========  =====  ========  =======  =====  ====  =======
+
+A change of the rehearsal's size, 34 gates and a flip-flop, takes about 17
+minutes, most of it in the detailed route of the changed nets, plus a sign-off
+run of the change (15 minutes at 8 threads for the rehearsal). The first routing of the rehearsal left one short after 64
+router iterations (1,577 s), between a changed net and the held wire of a
+cluster's high tie over the spare's output pin. The stage then stops with the
+router's report. Such a spare is listed with the change in a pass-over file
+(eco/rehearsal.pass_over) and the next nearest spare is taken.
+
+10.3 What the chip runs again
+-----------------------------
+
+A metal-only change keeps the outline, the pins, the LEF, the cells and
+their places and the clock tree, so the chip's floorplan and placement stand.
+The chip takes the new GDS, netlist and SPEF, and runs again its DRC and LVS
+on the merged GDS, its flat timing with the new netlist and SPEF, and its
+gate-level simulation. The stage writes no Liberty views: a change that
+touches only paths inside the block leaves the ports' timing, and the chip
+keeps the release's LEF and Liberty views, but the views checks were not run
+on the rehearsal's database, so a change that reaches a port register needs
+``make views`` on its database before the chip takes it. On the
+paths that it touches, a change costs hold margin where a spare sits farther
+from its registers than the logic it replaces, and gains it where the spare
+adds delay: in the rehearsal the changed registers have
++75.2, +34.6 and +128.8 ps of hold at FF and +340.4, +732.5 and +530.2 ps of
+setup at SS (row_end, the divider's reinject bit and the new register), and
+the block's hold at FF stays +11.0 ps on the flow's timing. A change near a
+path of less than 5 ps of hold margin needs its own hold check, since it can
+take up to that margin where a spare pin loads a register's output.

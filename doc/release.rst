@@ -6,11 +6,13 @@ Kortrijk-SPN is released to the chip as one folder of views, build/views,
 written from the routed and signed-off database of the block. The text views
 of the release are also committed in the repository's views folder. The chip
 places the macro six times in an abutted row, as described in the document
-*Kortrijk-SPN integration notes*. Release 1.3 is run R6: the placed database
-of release 1.2, unchanged, with the clock tree and every later stage built
-again by the flow of commit 19d3d7b, signed off at commit 833bbaa and recorded in
-*Release 1.3*. Releases 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are
-recorded in *Release 1.2*, *Release 1.1* and *Release 1.0*.
+*Kortrijk-SPN integration notes*. Release 1.4 is run R8: the synthesis and
+floorplan of release 1.3, spare cells placed after global placement, and
+every later stage built again by the flow of commit f22d467, signed off at
+commit ba7a721 and recorded in *Release 1.4*, with a rehearsal of a
+metal-only change on spares (run E8), which is not released. Releases 1.3
+(run R7), 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are recorded in
+*Release 1.3*, *Release 1.2*, *Release 1.1* and *Release 1.0*.
 
 1. Deliverables
 ===============
@@ -92,9 +94,15 @@ checks/ leave it unchanged. The targets are listed below.
                                      instances and one instance with the integration SDC
    ``make views-sdc``                The integration SDC copied into the folder
    ``make views-manifest``           MANIFEST.txt, named by VIEWS_RUN (default
-                                     release-1.3, the release whose views are committed)
+                                     release-1.4, the release whose views are committed)
    ``make views-commit``             The text views and the manifest copied into the
                                      repository's views folder
+   ``make metal-eco``                A metal-only change on the released database from a
+                                     patch in eco/ (ECO_PATCH), in build/metal_eco: GDS,
+                                     netlist, SPEF of each corner, timing reports, picture
+   ``make metal-eco-directed``       The change's directed test on the released RTL, the
+                                     changed RTL and the changed netlist
+   ``make metal-eco-signoff``        The sign-off run of the change's configuration
    ================================  ==========================================================
 
 ``make views-manifest`` fails, and writes no manifest, when the GDS, the LEF,
@@ -109,36 +117,38 @@ check-bad-inputs`` gives it a folder without the LEF, which it must reject.
 3. Figures
 ==========
 
-The main figures of the block at release 1.3 are given below, from the
-whole sign-off run of R7r and the own checks of the make run at commit
-8de5fb4 (*Release 1.3*). The integration notes derive the chip's
+The main figures of the block at release 1.4 are given below, from the
+whole sign-off run of R8s and the own checks of the same make run at commit
+ba7a721 (*Release 1.4*). The integration notes derive the chip's
 requirements from them.
 
-.. table:: Figures of the block, release 1.3
+.. table:: Figures of the block, release 1.4
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
    Outline                                   259.2 x 129.6 um, R0 only
    Clock                                     1.0 GHz at SS in func, 200 MHz in shift
-   Setup slack at SS, func                   +134.2 ps (sign-off)
-   Hold slack at FF, func and shift          +10.9 ps (sign-off)
-   Clock insertion and skew at SS            285.4 ps and 66.6 ps over every sink
-   Mean register clock arrival               257.2, 193.7 and 158.4 ps at SS, TT, FF
+   Setup slack at SS, func                   +41.6 ps (sign-off), the rst_n input;
+                                             +148.1 ps between registers
+   Hold slack at FF, func and shift          +11.0 ps (sign-off)
+   Clock insertion and skew at SS            301.6 ps and 67.9 ps over every sink
+   Mean register clock arrival               273.4, 205.8 and 168.1 ps at SS, TT, FF
                                              (views), the integration SDC's insertions
-   Allowed clock offset, east instance       +59.2 ps later, 512.1 ps earlier
    Latency                                   1,559 cycles, 9,354 for six
-   Power on the workload, TT (sign-off)      50.91 mW, 305.5 mW for six; clock
-                                             network 4.27 mW
-   Power in the Liberty views                46.60, 50.31 and 57.56 mW at SS, TT, FF,
+   Power on the workload, TT (sign-off)      51.51 mW, 309.0 mW for six; clock
+                                             network 4.73 mW
+   Power in the Liberty views                47.09, 50.90 and 58.35 mW at SS, TT, FF,
                                              SRAMs counted as in sign-off
-   Static IR drop                            1.05% on VDD, 0.92% on VSS, limit 2%
+   Static IR drop                            1.09% on VDD, 0.96% on VSS, limit 2%
    Liberty views against the macro           within 5.6 ps at SS, TT and FF, under an
                                              ideal ramp, the pair's slews and loads,
                                              the integration SDC and 300 ps with 80 fF
-   Pair with the views against flat          within 2.6 ps, every port class
-   Scan chains                               8, of 774, 774 and six times 773
-                                             flip-flops
+   Pair with the views against flat          within 0.4 ps, but the scan_en to scan_out
+                                             path 10.1 ps (SS) and 10.7 ps (TT)
+   Scan chains                               8, of 782, 782 and six times 781
+                                             flip-flops, 64 of them spares
+   Spare cells                               32 clusters, 704 gates, 64 flip-flops
    Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged;
                                              29 under the release bars
    ========================================  ==========================================
@@ -146,18 +156,20 @@ requirements from them.
 4. Open items
 =============
 
-Nothing stands on the pending list of the sign-off at release 1.3, and the
-sign-off configuration lists no register as clocked apart. The items below
-fall short of what was aimed for without breaking a limit, and the
-integration notes list every known weakness with its figure (section 9).
+Nothing of the sign-off command stands on the pending list at release 1.4,
+and the sign-off configuration lists no register as clocked apart. One own
+check misses, and the integration notes list every known weakness with its
+figure (section 9).
 
-- The total power fell by 6.83 mW against a clock saving of 6.94 mW. The
-  registers took back 0.14 mW, since the smaller LVT leaf buffers give their
-  clock pins 52.1 ps of transition at TT in place of 27.6 ps. Faster leaves
-  would cost more clock power than they save.
-- The earliest stream input register sits 44.9 ps before the mean register
-  clock at SS, 5.1 ps inside sign-off's 50 ps.
+- The pair read with the views gives the scan_en to scan_out path 10.1 ps
+  (SS) and 10.7 ps (TT) less setup slack than flat, over the 10 ps of the
+  pair check, on the pessimistic side. It stands in signoff/pending.
+- The total power rose by 0.60 mW (1.2%) against release 1.3, 0.45 mW of it
+  in the clock network, which drives 64 spare flip-flops more.
+- Setup at SS is +41.6 ps on the rst_n input, behind two delay cells of the
+  last hold repair, and the earliest stream input register sits 46.2 ps
+  before the mean register clock at SS, 3.8 ps inside sign-off's 50 ps.
 
-The views of release 1.3 give other insertion delays than those of release
-1.2 (4.1, 10.0 and 13.8 ps less at SS, TT and FF), so a chip tree balanced to
-the release 1.2 views must be balanced again.
+The views of release 1.4 give other insertion delays than those of release
+1.3 (16.2, 12.1 and 9.7 ps more at SS, TT and FF), so a chip tree balanced to
+the release 1.3 views must be balanced again.

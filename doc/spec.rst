@@ -291,10 +291,11 @@ accepted from the second such edge on, as the interface states.
 6.3 Scan
 --------
 
-Every flip-flop is scanned, in eight chains of equal length. The chains are
-first stitched by placed location and stitched again once the clock tree
-stands, leaf by leaf, so that a scan link crosses from one clock leaf to
-another only once per leaf (557 of 6,178 links). ASAP7 scan flip-flops have
+Every flip-flop is scanned, in eight chains of equal length, the spare
+flip-flops (section 7.4) among them. The chains are first stitched by placed
+location and stitched again once the clock tree stands, leaf by leaf, so that
+a scan link crosses from one clock leaf to another only once per leaf (239 of
+6,242 links in run R8). ASAP7 scan flip-flops have
 only an inverted output, so each chain inverts at every stage.
 The scan ports are declared in the RTL with scan_out tied low, and the layout
 flow connects them. In sign-off, scan_en is held at 0 by case analysis in the
@@ -370,6 +371,80 @@ placed towards the north, where the guidance SRAMs are, and depth and flags
 further south. scan_en, scan_in and scan_out are on the north edge east of the
 SRAM row, and clk and rst_n at the middle of the south edge.
 
+7.4 Spare cells
+---------------
+
+The block carries spare cells, so that a logic change found after the base
+masks are made needs new metal and via masks only. A change maps the changed
+logic onto spare gates, takes a spare flip-flop for each new register, and
+rewires them (integration notes, section 10). The spares are placed after
+global placement and before the scan chains are stitched, in clusters where
+the logic is: the east region, the south band below channel B and below G0,
+channels A and B, the front end column at the west edge and the scan pins.
+The empty south band between G0 and the gathers gets none.
+
+Each cluster holds the kinds below. Inverters and NOR2 are the commonest cells
+of the synthesized netlist (5,912 and 3,863 of 21,098 cells besides the
+flip-flops), followed by XOR2, NAND2, AO21, OAI21, AOI21 and AO22. A condition
+on register states maps mostly to NOR2 and AND2, because the scan flip-flops
+give only QN, so these two kinds are held four and three times. AO22 stands in
+for a multiplexer, which the kit lacks. The spare flip-flops are scan
+flip-flops with their data input tied, clocked by the clock of the nearest
+register and stitched into the chains like every other flip-flop, so a change
+connects only their data input and loads.
+
+.. table:: Spare cells of one cluster
+
+   =====  ===================  =====  ===========  =============================================
+   Kind   Cell                 Count  Inputs tied  Use
+   =====  ===================  =====  ===========  =============================================
+   inv    INVx2_ASAP7_75t_L    3      Low          Inversion, also of a register's QN
+   buf    BUFx2_ASAP7_75t_L    1      Low          A longer wire or a hold delay
+   nand2  NAND2x1_ASAP7_75t_L  2      High         Conditions
+   nor2   NOR2x1_ASAP7_75t_L   4      Low          Conditions on register states (AND of Q)
+   and2   AND2x2_ASAP7_75t_L   3      High         Enables and qualifiers
+   or2    OR2x2_ASAP7_75t_L    1      Low          Set terms
+   aoi21  AOI21x1_ASAP7_75t_L  1      High         Enable with hold, reset terms
+   oai21  OAI21x1_ASAP7_75t_L  1      Low          Enable with hold, reset terms
+   aoi22  AOI22x1_ASAP7_75t_L  1      High         Inverted two-way select
+   oai22  OAI22x1_ASAP7_75t_L  1      Low          Inverted two-way select
+   ao22   AO22x1_ASAP7_75t_L   2      Low          Two-way select in place of a multiplexer
+   xor2   XOR2x1_ASAP7_75t_L   1      Low          Compare, parity, count
+   xnor2  XNOR2x1_ASAP7_75t_L  1      High         Compare
+   flop   SDFHx1_ASAP7_75t_L   2      Low (D)      New registers
+   tie    TIEHIx1, TIELOx1     3                   One high and two low ties for the inputs
+   =====  ===================  =====  ===========  =============================================
+
+Every spare is LVT. A setup-critical path of the release has +134 ps at SS
+(run R7), room for a few LVT gates and their wire, while an SLVT gate leaks
+ten times as much at TT (NAND2x1: 4.3 nW against 0.43 nW), for a gain that a
+change far from the critical paths does not need. The gates and ties are
+dont_touch, so that no repair resizes or removes them, while the spare
+flip-flops are left free for the clock tree builder.
+
+Cluster sites are chosen by a greedy cover of the placed logic on bins of
+4 um. Each site is the bin that covers the most bins not yet covered within
+20 um (Manhattan), and the first site stands at the scan pins, whose buffers
+and scan_en tree are placed only when the chains are stitched. The margin up to
+the target of 30 um leaves room for the bins and for legalisation. The
+placement stage stops if any logic cell or register lies more than 30 um from
+the farthest cell of its nearest cluster.
+
+.. table:: Spare cells of the block
+
+   ==========================  ========================================================
+   Item                        Value (run R8)
+   ==========================  ========================================================
+   Clusters                    32: 12 in the east region, 7 in the south band, 4 each
+                               in channels A and B and at the west edge, and one at
+                               the scan pins
+   Cells                       704 gates, 64 flip-flops and 96 ties
+   Flip-flops by chain         22, 2, 13, 4, 9, 2, 7 and 5 on chains 0 to 7
+   Area                        95.6 um2, 99.8 um2 with the ties, 2.2% of the
+                               standard-cell area at placement (4,274 um2)
+   Reach at placement          26.1 um, a guidance pipeline register at (227.8, 95.7)
+   ==========================  ========================================================
+
 8. Power grid and clock tree
 ============================
 
@@ -423,7 +498,8 @@ The main budgets are collected below.
    ====================  ==============================================  ==========
    Latency               1,559 cycles                                    1,565
    Cells                 27,288 at NEIGHBORS = 8, first synthesis        96,000
-   Flip-flops            6,186 (window 784, guidance about 2,800)
+   Flip-flops            6,186 of the RTL (window 784, guidance about
+                         2,800) and 64 spares
    West and east pins    148 each on a 129.6 um edge
    Port delays           350 ps in and out, from the mean register
                          clock arrival

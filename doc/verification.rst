@@ -168,7 +168,9 @@ at SS, where the release 1.1 views read the pair's scan_en setup 16.6 ps from
 flat; at FF the pair stays within 10 ps with them. The cases of the
 four-state run (out_valid), scan shift, clock tree, pin match and SLVT share
 were rejected from run R2 on (runs/r2_eco.rst), the others from the run that
-added them, and all 16 in the make run of release 1.3 (runs/release-1.3.rst).
+added them, and all 16 at release 1.4 (runs/release-1.4.rst), where the scan
+shift case first had to learn that the first flop of a chain may be a spare
+flop with a plain name.
 
 The power analysis behind the views (flow/scripts/views_power.tcl) fails when
 the workload's activity reaches fewer than 97% of the netlist's pins, and an
@@ -177,6 +179,31 @@ netlist (scripts/workload_activity.sh) fails without the testbench's PASS
 line, and a netlist with out_depth[0] inverted was seen to fail it. Neither
 is among the cases of ``make check-bad-inputs``, because both run inside
 ``make views``.
+
+3.1 Checks of the change stage
+-------------------------------
+
+A metal-only change is tested by the directed test that its patch adds, in
+tests/eco of the patched copy: ``make metal-eco-directed``
+(eco/scripts/directed.sh) builds the test in Verilator and runs it on the
+released RTL, where it must fail a case, and on the changed RTL and the
+netlist of the changed layout, where it must pass. ``make
+metal-eco-bad-inputs`` (eco/scripts/bad_inputs.sh, run by ``make signoff``)
+gives each check of the stage a bad input: the released netlist in place of
+the changed one (directed test); a mapping with one NOR2 turned into a NAND2
+(the cone proof); a reach of 2 um (the rewiring stops, naming the kind and
+the place); and a list of changed nets without its first net, whose new wire
+then differs from the database before routing (held-wire comparison). The
+placement stage stops when a cell lies more than 30 um from every spare
+cluster, which the first trial placement of run R8 did (runs/release-1.4.rst).
+
+The rehearsal's directed test has two cases. Rows: nine rows in three
+stripes, seven without in_eor on their 512th pixel, with offsets that reach
+across the row edges. Saturated: 389 pixels with a measured depth of 0xFFFF
+and re-injection on, beside 219 other measured pixels, among them every code
+one bit from 0xFFFF. On the released RTL it fails with 2,554 of 3,072
+later-row pixels and 378 of 389 saturated pixels wrong, the first rows and the
+other measured pixels right.
 
 4. Weaknesses
 =============
@@ -195,6 +222,11 @@ The following are known limits of the verification:
   testbench, because the testbench may not override parameters.
 - The depth of a stripe that breaks the stream rules is not specified and not
   tested. Its flags and latency are.
+- In the rehearsal's patched RTL, one mutant survives the benches: the row
+  end condition with '~count_sos & ~row_end' stuck at 1. It differs only when
+  a stripe starts, or a row ends, with the previous pixel at column 510,
+  which a stream that keeps the stripe rules never does, so no test within
+  the interface reaches it.
 - The clock insertion and skew check of run R1 ran without wire parasitics,
   because extract_parasitics does not reach the timer until its SPEF is read
   back. Its R1 figures (261.7 and 69.8 ps) were wrong; the check now reads the

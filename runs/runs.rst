@@ -42,6 +42,16 @@ produce the figure.
    R7f   5514f95   Last hold fix   +43.9     0       +10.9   0         0    28,949    4,399 um2
    R7v   30237da   Views           -         -       -       -         -    28,949    4,399 um2
    R7r   8de5fb4   Release run     +134.2    0       +10.9   -         0    28,949    4,399 um2
+   P2    f22d467   Placement       +57.7     0       -       -         -    27,824    4,274 um2
+   C5    f22d467   Clock tree      +23.8     0       +9.8    -         -    29,801    4,504 um2
+   R8    f22d467   Detailed route  +24.6     0       -13.7   0         0    29,856    4,510 um2
+   R8e   f22d467   ECO round       +22.9     0       -0.4    0         0    -         -
+   R8f   f22d467   Last hold fix   +30.9     0       +11.0   0         0    30,206    4,547 um2
+   R8v   b3fa46a   Views           -         -       -       -         -    30,206    4,547 um2
+   R8s   ba7a721   Sign-off        +41.6     0       +11.0   -         0    30,206    4,547 um2
+   R8r   d86e2de   Release run     +41.6     0       +11.0   -         0    30,206    4,547 um2
+   E8t   f3b4329   Change, trial   +24.5     0       -13.7   0         0    29,856    4,510 um2
+   E8    ba7a721   Change          +29.0     0       +11.0   0         0    30,206    4,547 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -65,6 +75,8 @@ power is the sign-off figure on the workload.
    R6r   2,593         530            286.6          73.9         51.2 mW
    C4    997           531            302.1 (est.)   49.4 (est.)  -
    R7r   1,292         531            285.4          66.6         50.9 mW
+   C5    1,189         628            307.5 (est.)   49.6 (est.)  -
+   R8s   1,581         628            301.6          67.9         51.5 mW
    ====  ============  =============  =============  ===========  ==========
 
 Records:
@@ -100,3 +112,14 @@ Records:
   repair, views and release run (release-1.3.rst). R7e had -0.7 ps of hold
   at SS on one endpoint, which the last hold repair mended. The release
   run's figures are in signoff.csv.
+- P2 to R8r: the spare cells placed after global placement, in a clean clone
+  with release 1.3's synthesis, then the clock tree, route, ECO round, last
+  hold repair in two rounds, views, the recorded sign-off run and the release
+  run (release-1.4.rst). The placement and final setup figures of the flow are
+  its scan_en path in func, which sign-off does not time; R8s's setup figure
+  is the rst_n input path, behind two delay cells of the last hold repair.
+- E8t and E8: the metal-only change stage on R8's routed database before the
+  ECO round (E8t, a trial whose hold figures are the routed database's) and
+  on the release database (E8), its directed test and its sign-off run
+  (release-1.4.rst). E8's first routing left one short, and E8 is the second,
+  with one spare passed over.

@@ -27,7 +27,7 @@ expect_failure() {
     echo "eco_bad_inputs: $name PASSED on a bad input, see $log"
     missed=1
   else
-    echo "eco_bad_inputs: $name rejected its bad input: $(grep -E 'FAIL|differ|no free|Error|error' "$log" | tail -n 1 | cut -c1-160)"
+    echo "eco_bad_inputs: $name rejected its bad input: $(grep -E '^(directed: FAIL|cones: |Error: )' "$log" | tail -n 1 | cut -c1-160)"
   fi
 }
 

@@ -8,125 +8,132 @@ refined from eight neighbours that its guidance picks from the 7 x 7 window
 around it, with a bit-exact rounded division, edge replication at the stripe
 edges and re-injection of measured depth.
 
-![Routed layout and clock tree of release 1.3](runs/r7_clock.png)
+![Units and spare cells of release 1.4](runs/r8_units.png)
 
-Release 1.3 (run R7) keeps the placed design of release 1.2 and builds the
-clock tree and everything after it again, with a tree built for power: leaf
-clusters of up to 40 registers, leaf buffers sized to their load in LVT, LVT
-BUFx12f above the leaves and LVT BUFx2 padding. The clock network takes 4.27
-mW of the workload's power at TT, against 11.21 mW at release 1.2, and the
-block 50.91 mW against 57.74 mW. The stream input registers are clocked 36.6
-ps before the mean of the other port registers at SS, and every port register
-lies within sign-off's 50 ps of the mean register clock, so nothing is listed
-as clocked apart. Its whole sign-off run gives **SIGNOFF PASS** with 28 checks
-passed, in both modes, func and shift, at SS, TT and FF, the committed views
-judged equal to those just built, and the run under the release bars gives
-**SIGNOFF PASS** with 29 checks, with nothing on the pending list
-(runs/release-1.3.rst). Every own check passes and rejects its bad input.
-Hold at FF is +10.9 ps, over the +10 ps that the block keeps for the chip.
-One target of the release is missed: the total power fell 0.11 mW less than
-the clock network's (open below).
+Release 1.4 (run R8) carries 32 clusters of spare cells, 704 LVT gates of 13
+kinds and 64 scan flip-flops with their inputs tied, placed after global
+placement where the logic is, so that a logic change found after the chip's
+base masks are made needs new metal and via masks only. Every register and
+logic cell of the placed design lies within 26.1 um of a cluster that holds
+every kind. The synthesis and floorplan of release 1.3 are kept, and the
+placement and every later stage ran again. Its whole sign-off run gives
+**SIGNOFF PASS** with 28 checks passed, in both modes at SS, TT and FF, with
+the committed views judged equal to those just built, and the run under the
+release bars gives **SIGNOFF PASS** with 29 checks (runs/release-1.4.rst).
+Every own check rejects its bad input, and every one passes but one: two
+abutted instances read with the views give the scan_en to scan_out path up
+to 10.7 ps less setup slack than flat timing, against the 10 ps allowed,
+which stands open. Hold at FF is +11.0 ps, setup at SS +41.6 ps.
+
+A stage, `make metal-eco`, makes a change on the released database by
+rewiring spares alone, and was rehearsed on one change (run E8): rows that
+end after 512 pixels without end-of-row, and a measured depth of 0xFFFF taken
+as none. It took 34 spare gates of six kinds and one spare flip-flop, rewired
+them with no cell added, removed or moved, routed only the 82 changed nets
+with every other wire held, and its own sign-off run gives **SIGNOFF PASS**
+with 28 checks, the frozen base layers, pins, outline and clock tree and the
+goals of the change judged (85 nets rerouted, hold at FF +11.0 ps, setup at
+SS +40.0 ps over the block). Its directed test fails on the released RTL and
+passes on the changed RTL and on the changed layout's netlist. The rehearsal
+is not
+released.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured figure
-of release 1.3, with the run and commit that gave it. Sign-off figures are
-from the whole `signoff` run of release 1.3 (run R7r at commit 8de5fb4,
-runs/signoff.csv), and own-script figures from the own checks of the same
-make run.
+of release 1.4, with the run and commit that gave it. Sign-off figures are
+from the whole `signoff` run of release 1.4 (run R8s, `make signoff
+SIGNOFF_FLAGS=--record` at commit ba7a721, runs/signoff.csv), and own-script
+figures from the own checks of the same make run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | 0 ps slack | +134.2 ps (func), +3.40 ns (shift) | R7r sign-off, 8de5fb4 |
-| Hold at FF | 0 ps slack | +10.9 ps (func and shift); +17.0 ps at TT, +21.0 ps at SS | R7r sign-off, 8de5fb4 |
-| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 245.1 ps against 320 ps at SS | R7r sign-off, 8de5fb4 |
-| Clock pin slew at TT | at most 60 ps (sign-off) | 52.1 ps | R7r sign-off, 8de5fb4 |
-| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R7r sign-off, 8de5fb4 |
-| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R7r sign-off, 8de5fb4; `make chain` in CI, 636675b |
-| Clock insertion at SS | at most 350 ps (320 ps for the block) | 285.4 ps over every sink, SRAMs included | own script, R7 make run, 8de5fb4 |
-| Clock skew at SS | at most 80 ps | 66.6 ps over every sink; port skew 44.9 ps (sign-off, limit 50 ps) | own script, R7 make run, 8de5fb4; R7r sign-off, 8de5fb4 |
-| Input register lead at SS | 35 ps within 10 ps, port registers within 50 ps of the mean | 36.6 ps; input registers 218.8 to 234.4 ps, the earliest 44.9 ps before the mean register clock | own script, R7 make run, 8de5fb4; R7r sign-off, 8de5fb4 |
-| Clock network power at TT | at most 7.5 mW | 4.27 mW (11.21 mW at release 1.2) | R7r sign-off, 8de5fb4 |
-| Total power against the clock saving | lower by at least the clock saving | 6.83 mW lower for a clock saving of 6.94 mW, **missed** by 0.11 mW (registers +0.14 mW) | R7r sign-off, 8de5fb4 |
-| Static IR drop | 2% per rail | 1.05% VDD, 0.92% VSS | R7r sign-off, 8de5fb4 |
-| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R7r sign-off, 8de5fb4 |
-| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R7r sign-off, 8de5fb4 |
-| SLVT share | at most 28% of cells | 12.3% | own script, R7 make run, 8de5fb4 |
-| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (1.7 ps), the integration SDC's drivers and loads (1.4 ps) and 300 ps with 80 fF (5.6 ps) | own script, R7 make run, 8de5fb4 |
-| Two abutted instances, SS, TT and FF | setup and hold met | met flat and with the views; boundary hold +140.6 ps (SS), +89.1 ps (TT) and +59.2 ps (FF) flat, every port class with the views within 2.6 ps of flat | own script, R7 make run, 8de5fb4 |
-| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +10.9 ps at FF | own script, R7 make run, 8de5fb4 |
-| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own script, R7 make run, 8de5fb4 |
-| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains | own script, R7 make run, 8de5fb4 |
-| Cells | about 48,000 estimated | 27,284 after synthesis, 28,949 routed, 1,292 of them hold buffers (1,464 at release 1.2) | S1, 77b9b17; R7, 5514f95 |
-| Line and branch coverage | 90% | 100% and 100% | R7r sign-off, 8de5fb4 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R7r sign-off, 8de5fb4 |
-| Power | (recorded) | 50.91 mW on the workload at TT (57.74 mW at release 1.2); in the views 46.60, 50.31 and 57.56 mW at SS, TT and FF, SRAMs counted as in sign-off | R7r sign-off, 8de5fb4; views R7v, 30237da |
-| Views' area and power | die area, power of the own analysis within 5% | area 33,592.3 um2 in every view; power and leakage within 0.00% of the analysis | own script, R7 make run, 8de5fb4 |
+| Setup at SS, 1.0 GHz | 0 ps slack | +41.6 ps (func, the rst_n input), +148.1 ps between registers, +3.40 ns (shift) | R8s sign-off, ba7a721 |
+| Hold at FF | 0 ps slack | +11.0 ps (func and shift); +18.4 ps at TT, +22.5 ps at SS | R8s sign-off, ba7a721 |
+| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 246.3 ps against 320 ps at FF | R8s sign-off, ba7a721 |
+| Clock pin slew at TT | at most 60 ps (sign-off) | 50.0 ps | R8s sign-off, ba7a721 |
+| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R8s sign-off, ba7a721 |
+| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R8s sign-off, ba7a721; `make chain` in CI |
+| Clock insertion at SS | at most 350 ps (320 ps for the block) | 301.6 ps over every sink, SRAMs included | own script, R8 make run, ba7a721 |
+| Clock skew at SS | at most 80 ps | 67.9 ps over every sink; port skew 46.2 ps (sign-off, limit 50 ps) | own script, R8 make run, ba7a721; R8s sign-off, ba7a721 |
+| Input register lead at SS | 35 ps within 10 ps, port registers within 50 ps of the mean | 34.2 ps; input registers 233.7 to 254.8 ps, the earliest 46.2 ps before the mean register clock | own script, R8 make run, ba7a721; R8s sign-off, ba7a721 |
+| Clock network power at TT | at most 7.5 mW | 4.73 mW (4.27 mW at release 1.3) | R8s sign-off, ba7a721 |
+| Total power | within 1% of release 1.3's 50.91 mW, spare leakage aside | 51.51 mW, **1.2% higher**: clock network +0.45 mW, registers +0.09 mW (spare flip-flops' clock pins 0.07 mW), logic +0.05 mW; spare leakage 0.001 mW | R8s sign-off, ba7a721 |
+| Static IR drop | 2% per rail | 1.09% VDD, 0.96% VSS | R8s sign-off, ba7a721 |
+| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R8s sign-off, ba7a721 |
+| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R8s sign-off, ba7a721 |
+| SLVT share | at most 28% of cells | 11.8% | own script, R8 make run, ba7a721 |
+| Spare cells | every register and logic cell within 30 um of a full cluster, about 2% of the cell area | 32 clusters, 704 gates and 64 flip-flops, 99.8 um2 (2.2%); 26.1 um at placement, 34.2 um on the final database (a hold buffer of the last repair) | place stage and own script, R8, f22d467 |
+| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (1.7 ps), the integration SDC's drivers and loads (2.3 ps) and 300 ps with 80 fF (5.6 ps) | own script, R8 make run, ba7a721 |
+| Two abutted instances, SS, TT and FF | setup and hold met, views within 10 ps of flat | met flat and with the views; boundary hold +155.9 ps (SS), +99.2 ps (TT) and +66.3 ps (FF) flat; the scan_en to scan_out path with the views **10.1 ps (SS) and 10.7 ps (TT) from flat**, listed open, every other class within 0.4 ps | own script, R8 make run, ba7a721 |
+| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +11.0 ps at FF | own script, R8 make run, ba7a721 |
+| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own script, R8 make run, ba7a721 |
+| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains of 782 and 781 flip-flops | own script, R8 make run, ba7a721 |
+| Cells | about 48,000 estimated | 27,284 after synthesis, 30,206 routed, 864 of them spares and 1,581 hold buffers (1,292 at release 1.3) | S1, 77b9b17; R8, f22d467 |
+| Line and branch coverage | 90% | 100% and 100% | R8s sign-off, ba7a721 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R8s sign-off, ba7a721 |
+| Power | (recorded) | 51.51 mW on the workload at TT; in the views 47.09, 50.90 and 58.35 mW at SS, TT and FF, SRAMs counted as in sign-off | R8s sign-off, ba7a721; views R8v, b3fa46a |
+| Views' area and power | die area, power of the own analysis within 5% | area equal to the die in every view; power within 5% of the analysis | own script, R8 make run, ba7a721 |
+| Metal-only change (rehearsal E8) | no cell added, removed or moved; rerouted nets at most the changed nets; hold at FF +10 ps and setup at SS over the block | 0 cells added, removed, resized or moved; 85 nets rerouted, the 82 routed and the 3 outputs of freed gates; hold at FF +11.0 ps, setup at SS +40.0 ps (sign-off of the change, SIGNOFF PASS) | E8, ba7a721 and d86e2de |
 
 The RTL is frozen at commit 77b9b17 (NEIGHBORS = 8, L = 1,559, 3,735 um2 of
 standard cells, outline 259.2 x 129.6 um).
 
-## Closed and open at 1.3
+## Closed and open at 1.4
 
-Closed at 1.3 (figures of R7r):
+Closed at 1.4 (figures of R8s and E8):
 
-- Clock network power: 4.27 mW at TT on the workload, against 11.21 mW and the
-  target of 7.5 mW. The tree is built for power: builder leaves merged into
-  leaves of up to 40 registers within 30 um, leaf buffers the smallest LVT
-  buffer that keeps 60 ps at SS, LVT BUFx12f above the leaves, LVT BUFx2
-  padding and no dummy loads. The clock buffers fell from 958 SLVT BUFx12 to
-  531 (runs/release-1.3.rst, with the breakdown by level and branch before
-  and after from `make clock-power`). Insertion is 285.4 ps and skew 66.6 ps,
-  under 320 ps and 80 ps.
-- Input registers: each input leaf is set on the lead by itself, with whole
-  delay buffers and then the flavour of its buffer and of one more delay
-  buffer. The lead is 36.6 ps at SS on extracted parasitics, against 35 ps
-  within 10 ps, every port register lies within sign-off's 50 ps of the mean
-  register clock (44.9 ps at SS), and the sign-off configuration no longer
-  lists the input registers as clocked apart.
-- Hold buffers: 1,292, against 2,593 in the first build of release 1.3 (run
-  R6) and 1,464 at release 1.2. The last hold repair's margin is 11.5 ps in
-  place of 13 ps, which left the scan links inside a leaf, at about 12 ps,
-  without a delay cell, and the global route repair takes the delay cells in
-  place of BUFx2. Hold at FF is +10.9 ps.
-- The SRAMs are counted in the Liberty views as sign-off counts them, their
-  Liberty power plus 4 mW each, so six views add up to what six blocks sign
-  off (50.31 mW at TT in the views, 50.91 mW in sign-off).
+- Spare cells: 32 clusters, each of 22 LVT gates of 13 kinds, two scan
+  flip-flops with their data input tied and three ties, placed after global
+  placement where the logic is, stitched into the chains and clocked like
+  every other flip-flop (specification section 7.4, integration notes
+  section 10). Every register and logic cell of the placed design lies within
+  26.1 um of a full cluster, 99.8 um2 in all (2.2%).
+- A metal-only change stage, `make metal-eco`, with its own sign-off
+  configuration, rehearsed on one change (E8): 34 spare gates and one spare
+  flip-flop rewired, 85 nets rerouted with every other wire held, SIGNOFF
+  PASS of the change's configuration with frozen and the goals judged, and a
+  directed test that fails on the released RTL and passes on the changed
+  netlist (runs/release-1.4.rst, integration notes section 10).
+- Every target of release 1.3 holds on the release's extracted parasitics:
+  setup at SS in func and shift, hold at FF +11.0 ps, insertion 301.6 ps and
+  skew 67.9 ps, the input register lead 34.2 ps with no offset entry, the
+  clock network 4.73 mW, SLVT 11.8%, IR drop 1.09% and 0.96%, DRC and LVS,
+  the views within 5.6 ps of the macro.
 
-Closed at 1.2 and standing at 1.3:
+Closed at 1.3 and earlier and standing at 1.4:
 
-- Liberty views at the slews and loads that a chip presents: setup and hold
-  are tables over the clk and pin transitions (0 to 320 ps), clock-to-output
-  over the clk transition and the load (0 to 92 fF), each point measured on
-  the routed macro, with area and power in every view. The text views of the
-  release are committed in views/, and the sign-off run compares the LEF and
-  Liberty files with those it has just built.
+- The clock tree built for power (release 1.3, runs/release-1.3.rst): leaves
+  of up to 40 registers, LVT leaf buffers sized to their load, no dummy loads,
+  and the input leaves set one by one on the lead, with no register listed as
+  clocked apart.
+- Liberty views at the slews and loads that a chip presents, with area and
+  power, the text views committed in views/ and judged as rebuilt (release
+  1.2).
+- Hold buffers by cause and a last hold repair whose margin covers the data
+  reroute after it (runs/r3_closure.rst, runs/r4_hold.rst), one instance
+  timed with the handed-off integration SDC, and abutment: pin match, the
+  seam in the GDS and the pair timing at SS, TT and FF. Hand-off: `make views`
+  with early and late Liberty, both netlists, SPEF, the integration SDC, the
+  scan chain list and a manifest (doc/release.rst, doc/integration.rst). The
+  chain of six instances runs in CI.
 
-Closed at 1.1 and 1.0 and standing at 1.3:
+Open at 1.4:
 
-- Sign-off: SIGNOFF PASS in both modes at SS, TT and FF, with nothing on the
-  pending list, and every own check passes and rejects its bad input.
-- Hold buffers by cause (runs/r3_closure.rst), a last hold repair whose
-  margin covers what the data reroute after it takes (runs/r4_hold.rst), and
-  one instance timed with the handed-off integration SDC in func and shift at
-  SS, TT and FF.
-- Abutment: pin match, the seam in the GDS and the pair timing at SS, TT and
-  FF. Hand-off: `make views` with early and late Liberty, both netlists, SPEF,
-  the integration SDC, the scan chain list and a manifest (doc/release.rst,
-  doc/integration.rst). The chain of six instances runs in CI.
-
-Open at 1.3:
-
-- The total power fell by 6.83 mW, 0.11 mW less than the clock saving of
-  6.94 mW (98.4% of it). The hold buffers and the logic take none of it back
-  (logic 6.73 mW against 6.75 mW at release 1.2), but the registers take
-  0.14 mW more, since the smaller LVT leaf buffers give their clock pins
-  52.1 ps of transition at TT in place of 27.6 ps. A tree stage with faster
-  leaves (a 40 ps target in place of 60 ps) gave the registers 0.11 mW less
-  and the clock network 0.43 mW more, a higher total, and was not built.
-- The input leaves' setting leaves gaps of up to 13 ps between its choices,
-  and a leaf that starts after its goal is only printed (design review R13,
-  R14). The margin of sign-off's port skew at SS is 5.1 ps.
+- Two abutted instances read with the release 1.4 views give the scan_en to
+  scan_out path 10.1 ps (SS) and 10.7 ps (TT) less setup slack than flat, over
+  the 10 ps that the pair check allows, on the pessimistic side (signoff/pending).
+- The total power rose 0.60 mW (1.2%) against release 1.3, over the 1% aimed
+  at: the clock network took 0.45 mW (the guidance branch's builder levels
+  gained 34 buffers, and the detours 8), the registers 0.09 mW (the spare
+  flip-flops' clock pins 0.07 mW) and the logic 0.05 mW (289 more hold
+  buffers). The spares leak 0.001 mW.
+- Setup at SS is +41.6 ps on the rst_n input, behind two delay cells of the
+  last hold repair (+134.2 ps at release 1.3); register paths keep +148.1 ps.
+  The earliest port register sits 46.2 ps before the mean register clock at SS,
+  3.8 ps inside sign-off's 50 ps.
+- On the final database, hold buffers of the last repair at the west edge lie
+  up to 34.2 um from a spare cluster.
 - The weaknesses of section 9 of the integration notes, among them a static
   IR analysis only, a DRC deck run on part of the die and LVS by tracing.
 
@@ -160,13 +167,33 @@ views-commit` copies the text views into views/, which the sign-off run
 compares with those it builds. From a clean checkout, `make
 signoff` took 206 minutes at 8 threads for release 1.1, most of it in the
 detailed routes of the route stage, the ECO round and the last hold repair. At
-release 1.3 the stages from the clock tree to the GDS took 125 minutes, the
-views stage 13 minutes and the sign-off run with every own check 28 minutes
-(run R7). `make clock-power` reports the clock network's power at TT by level,
+release 1.4 the stages from placement to the GDS took 171 minutes, 79 of them
+in the last hold repair's two rounds, the views stage 12 minutes, and `make
+signoff` 54 minutes: the sign-off run with every own check and the
+rehearsal's directed test, bad inputs and sign-off run (run R8). `make clock-power` reports the clock network's power at TT by level,
 branch and cell, with the clock wires by layer. Other targets are `make
 cases`, `make bench`, `make chain`, `make synth`, `make place`, `make cts`,
 `make route`, `make eco` (the ECO round and the last hold repair), `make gds`
 and `make buffer-report`. Build products go to `build/`.
+
+`make metal-eco` makes a metal-only change on the released database from a
+patch in eco/ (ECO_PATCH, by default the rehearsal eco/rehearsal.patch): it
+applies the patch to a copy of the project, synthesises the changed RTL, maps
+the changed registers' cones onto the spare cells, rewires them without
+adding, removing or moving a cell, routes only the changed nets and writes
+the GDS, SPEF and netlist into build/metal_eco/. `make metal-eco-directed`
+runs the patch's directed test on the released RTL, where it must fail, and
+on the changed RTL and netlist, and `make metal-eco-signoff` runs `signoff`
+with the change's configuration, signoff/kortrijk_spn_eco.toml. `make
+signoff` runs all three after the release's own sign-off. Integration notes
+section 10 gives the stage and what the chip runs again after a change.
+
+The change stage has checks of its own, each seen to reject a bad input
+(`make metal-eco-bad-inputs`): the SAT proof of the mapped cones, the stop
+when no spare of a kind lies within reach, the comparison of every held
+wire with the released database, and the directed test on three designs.
+The placement stage stops when a cell lies more than 30 um from every spare
+cluster.
 
 Own checks stand in where the command does not measure a target: clock
 insertion and skew over every sink and the lead of the stream input registers
@@ -190,7 +217,8 @@ at SS, TT and FF both flat and with the views.
 | tests/ | Case generator and generated cases |
 | flow/ | Constraints, ORFS synthesis settings and the flow stages |
 | scripts/ | Own checks and reports |
-| signoff/ | Sign-off configuration and the locked limits |
+| signoff/ | Sign-off configurations of the release and of a metal-only change, and the locked limits |
+| eco/ | Metal-only change stage and the rehearsal's patch |
 | views/ | Text views of the release, written by `make views` |
 | doc/ | Specification, interface, review, verification, integration and release notes |
 | runs/ | Run table, run records and layout pictures |
