@@ -3,7 +3,7 @@
 # Metal-only change of the released database on spare cells
 # ============================================================================
 
-ECO_PATCH   ?= eco/rehearsal.patch
+ECO_PATCH     ?= eco/rehearsal.patch
 # Spares that the router could not reach for this change, if any
 ECO_PASS_OVER ?= $(basename $(ECO_PATCH)).pass_over
 ECO_DIR     := build/metal_eco
@@ -36,7 +36,7 @@ metal_eco_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   cp $(ECO_OUT)/orfs/results/asap7/kortrijk_spn/base/1_2_yosys.v $(ECO_OUT)/1_synth.v
 
 ECO_INPUTS := $(ECO_PATCH) $(wildcard rtl/*.sv) design.json $(FLOW_DIR)/config.mk \
-  $(ECO_SCRIPTS)/design_json.py $(FLOW_SCRIPTS)/settings.tcl
+  model/spn_model.py tests/gen_cases.py $(ECO_SCRIPTS)/design_json.py $(FLOW_SCRIPTS)/settings.tcl
 
 # ============================================================================
 # Stage

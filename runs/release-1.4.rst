@@ -36,23 +36,24 @@ after the spares. With the site at the scan pins the reach at placement is
 
 On the final database, scripts/spare_report.tcl takes the reach over 28,707
 registers and logic cells, the clock network aside, which a metal-only change
-leaves: 34.2 um, to a hold buffer of the last repair at the west edge
-(hold2912 at (22.3, 121.4)). The last repair put its delay cells on the
-stream inputs after the spares were placed. How many other cells lie over
-30 um on the final database was not counted. At TT with the clock running, the spare flip-flops take 0.073 mW at
-their clock pins, and the spares leak 0.81 uW in the gates and 0.17 uW in the
-flip-flops. The buffer report gives the spares their own class: 6 hold
-buffers sit on scan links into spare flip-flops.
+leaves: 34.2 um, to a hold buffer of the last repair at the west edge (hold2912
+at (22.3, 121.4)). The last repair put its delay cells on the stream inputs
+after the spares were placed. How many other cells lie over 30 um on the final
+database was not counted. At TT with the clock running, the spare flip-flops
+take 0.073 mW at their clock pins, and the spares leak 0.81 uW in the gates and
+0.17 uW in the flip-flops. The buffer report gives the spares their own class:
+6 hold buffers sit on scan links into spare flip-flops.
 
 2. Release build R8
 ===================
 
-R8 ran in a clean clone at commit f22d467, at 8 threads, with the synthesis
-of release 1.3 taken from R7's build folder, since its inputs were unchanged
-by content. The floorplan, pins, power grid and scan flops ran again because
-the flow settings had gained the spare plan, and gave the same content. The
-placement, clock tree, routing, ECO round, last hold repair, GDS and views
-all ran again. The stages took the times below.
+R8 ran in a clean clone at commit f22d467, at 8 threads, with the synthesis of
+release 1.3 taken from R7's build folder, since its inputs were unchanged by
+content. The floorplan, pins, power grid and scan flops ran again because the
+flow settings had gained the spare plan; their own scripts were unchanged, and
+their results were not compared with R7's. The placement, clock tree, routing,
+ECO round, last hold repair, GDS and views all ran again. The stages took the
+times below.
 
 .. table:: Stage times of R8 (s)
 
@@ -89,14 +90,14 @@ and hold at FF in ps.
 The placement and final WNS of the flow's own timing are the scan_en path to
 the scan_out gates and the clock gates, which the flow's constraints time in
 func at 350 ps and sign-off holds at 0 there. The registers' worst path at
-placement is the same in both (+198.7 ps). The spares take 864 cells and
-99.8 um2. The hold buffers rose by 289: 161 on the window's and guidance
-pipeline's shift paths (903 against 742), 68 at the SRAM inputs (81 against
-13), 50 on scan links (242 against 192), 20 on the stream inputs (169 against
-149), 11 shared by several classes and 6 on scan links into spare flops,
-while the logic paths took 27 fewer (156 against 183). The buffer report
-(``make buffer-report``) gives the classes. The spare flops add 64 sinks to the tree, whose insertion rose by
-16.2 ps to 301.6 ps, under the 320 ps of the block.
+placement is the same in both (+198.7 ps). The spares take 864 cells and 99.8
+um2. The hold buffers rose by 289: 161 on the window's and guidance pipeline's
+shift paths (903 against 742), 68 at the SRAM inputs (81 against 13), 50 on
+scan links (242 against 192), 20 on the stream inputs (169 against 149), 11
+shared by several classes and 6 on scan links into spare flops, while the logic
+paths took 27 fewer (156 against 183). The buffer report (``make buffer-
+report``) gives the classes. The spare flops add 64 sinks to the tree, whose
+insertion rose by 16.2 ps to 301.6 ps, under the 320 ps of the block.
 
 The flow's setup figures are its scan_en paths in func, which sign-off does
 not time there. In sign-off the worst setup path at SS is the rst_n input,
@@ -138,11 +139,12 @@ The first routing left one short after 64 router iterations (1,577 s)::
           bbox = (238.8550, 73.0800) - (238.8830, 73.0980) on Layer M2
 
 The output pin of spare_23_nor2_3 lay under the held M2 wire of its
-cluster's high tie, which the last hold repair had routed there. The trial E8t
-on R8's routed database, before the ECO round and the last hold repair, had
-routed the same spares clean. The spare is now passed over by a file that
-goes with the change (eco/rehearsal.pass_over), and the next nearest NOR2,
-in cluster 8, routed clean.
+cluster's high tie. The trial E8t on R8's routed database, before the ECO
+round and the last hold repair, had routed the same spares clean, so the
+tie's wire there is taken to come from the rerouting of those two stages,
+which was not traced. The spare is now passed over by a file that goes with
+the change (eco/rehearsal.pass_over), and the next nearest NOR2, in cluster
+8, routed clean.
 
 .. table:: Changed registers of the rehearsal, extracted, ps
 
@@ -254,7 +256,9 @@ It differs only when a stripe starts, or a row ends, with the previous pixel
 at column 510, which a stream that keeps the stripe rules never does. The
 lock check read not applicable in the clean clone, as for R8s.
 
-TOKEN_ECO_JUDGED
+A second run of the change's configuration without --record, at d86e2de with
+the record in place, gave SIGNOFF PASS with 29 checks passed, record 16 of 16,
+so the change's figures are judged against their own rows.
 
 5. Open items
 =============
