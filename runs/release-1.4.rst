@@ -130,7 +130,12 @@ of the same clock gate 40.9 um away. Three gates of the old row end and
 reinject logic were freed and got tied inputs. 82 nets were routed, 2,923.5 um
 of wire with 3,098 vias, every other net's wiring was compared with the
 released database's and found identical (30,636 nets), and the router left no
-violation. The step times are in the integration notes (section 10.2).
+violation. The step times are in the integration notes (section 10.2). The
+unit picture of the changed layout (runs/e8_units.png) draws the 38 cells of
+the change, its spares and freed gates, and each changed net as lines from
+its driver to its loads, over the units; runs/r8_units.png is the release's,
+with the spares in their own colour, and runs/e8_change.txt holds the
+stage's log excerpts.
 
 The first routing left one short after 64 router iterations (1,577 s)::
 
