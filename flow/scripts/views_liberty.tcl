@@ -155,12 +155,20 @@ proc port_slack {port property} {
 }
 
 # Arrival in ps of the worst path of side (max or min) from one port to
-# another, ending with edge (rise or fall), against a zero output delay
+# another, ending with edge (rise or fall), against a zero output delay. The
+# endpoint is named by -rise_to or -fall_to alone: given -to as well, OpenSTA
+# takes the worst path of either edge, and the rise table of scan_en to
+# scan_out then held the slower fall delay (94.2 against 103.8 ps at TT and a
+# 160 ps ramp, release 1.4 views).
 proc path_arrival {from to edge side} {
   global period
-  set path [lindex [find_timing_paths -from $from -to $to -${edge}_to $to -path_delay $side] 0]
+  set path [lindex [find_timing_paths -from $from -${edge}_to $to -path_delay $side] 0]
   if {$path eq ""} {
     error "views_liberty: no $side path from [get_full_name $from] to [get_full_name $to]"
+  }
+  set end [$path end_transition]
+  if {$end ne [dict get {rise ^ fall v} $edge]} {
+    error "views_liberty: the $side $edge path from [get_full_name $from] to [get_full_name $to] ends with '$end'"
   }
   set slack [get_property $path slack]
   return [expr {$side eq "max" ? $period - $slack : $slack}]
