@@ -90,6 +90,7 @@ set period [get_property [get_clocks clk] period]
 
 proc port_class {name} {
   switch -glob -- $name {
+    scan_en>* { return "scan_en to scan_out" }
     in_*      { return "stream in" }
     out_*     { return "stream out" }
     rst_n     { return rst_n }
@@ -108,10 +109,33 @@ proc port_value {port property} {
   return $value
 }
 
-# {port {setup hold}} for inputs and {port {late early}} for outputs, in ps
+# Arrival in ps of the path of side (max or min) from scan_en to an output
+# that ends with edge, named by -rise_to or -fall_to alone (with -to beside
+# it, OpenSTA takes the worst path of either edge)
+proc combinational_arrival {output edge side} {
+  global period
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -${edge}_to $output \
+                      -path_delay $side] 0]
+  if {$path eq "" || [$path end_transition] ne [dict get {rise ^ fall v} $edge]} {
+    error "views_check: no $side $edge path from scan_en to [get_full_name $output]"
+  }
+  set slack [get_property $path slack]
+  return [expr {$side eq "max" ? $period - $slack : $slack}]
+}
+
+# {port {setup hold}} for inputs and {port {late early}} for outputs, in ps.
+# The combinational arcs from scan_en to the scan outputs lie under the
+# clock-to-output figures of those outputs, so each edge of each arc is a
+# figure of its own, {scan_en>output/edge {late early}}.
 proc port_figures {} {
   global period data_inputs outputs
   set figures {}
+  foreach port [get_ports scan_out*] {
+    foreach edge {rise fall} {
+      dict set figures "scan_en>[get_full_name $port]/$edge" [list \
+        [combinational_arrival $port $edge max] [combinational_arrival $port $edge min]]
+    }
+  }
   foreach port $data_inputs {
     dict set figures [get_full_name $port] [list \
       [expr {$period - [port_value $port slack_max]}] \
@@ -292,7 +316,8 @@ proc compare {flat view} {
       error "views_check: $name of the macro is missing from the view"
     }
     set class [port_class $name]
-    set kinds [expr {$class in {"stream out" scan_out} ? {late early} : {setup hold}}]
+    set kinds [expr {$class in {"stream out" scan_out "scan_en to scan_out"} ? {late early}
+                     : {setup hold}}]
     foreach kind $kinds flat_value $values view_value [dict get $view $name] {
       set key [list $class $kind]
       if {![dict exists $result $key]} {
@@ -316,6 +341,7 @@ proc compare {flat view} {
 set order {
   {stream in} setup {stream in} hold rst_n setup rst_n hold scan_en setup scan_en hold
   scan_in setup scan_in hold {stream out} late {stream out} early scan_out late scan_out early
+  {scan_en to scan_out} late {scan_en to scan_out} early
 }
 
 puts "Views [dict get $liberty early] (early)\n      [dict get $liberty late] (late)"
@@ -334,7 +360,7 @@ foreach condition $conditions {
     error "views_check: the $name condition covers [dict size $result] of [expr {[llength $order] / 2}] classes"
   }
   puts "Condition $name: $description"
-  puts [format "%-11s %-6s %6s %9s %9s %11s  %s" Class Figure Ports Macro View Difference Port]
+  puts [format "%-19s %-6s %6s %9s %9s %11s  %s" Class Figure Ports Macro View Difference Port]
   foreach {class kind} $order {
     lassign [dict get $result [list $class $kind]] count port largest flat_worst view_worst
     set verdict ""
@@ -342,7 +368,7 @@ foreach condition $conditions {
       set verdict "  MISS"
       lappend misses "$name $class $kind"
     }
-    puts [format "%-11s %-6s %6d %9.1f %9.1f %11.1f  %s%s" $class $kind $count \
+    puts [format "%-19s %-6s %6d %9.1f %9.1f %11.1f  %s%s" $class $kind $count \
       $flat_worst $view_worst $largest $port $verdict]
   }
   puts ""
