@@ -445,22 +445,33 @@ a Liberty view cannot express, so the chip adds the insertion delay itself as
 the integration SDC does.
 
 The views were compared with the flat macro (netlist and SPEF) under four
-port conditions, each applied alike to both (``make check-liberty``, R7 make run).
-The table gives the largest difference over every port and every figure
-(setup, hold, early and late clock-to-output) of each condition.
+port conditions, each applied alike to both (``make check-liberty``, R8t make
+run at 6830117). The table gives the largest difference over every port and
+every figure (setup, hold, early and late clock-to-output, and each edge of
+the scan_en to scan_out arcs) of each condition.
 
-.. table:: Liberty views against the routed macro, release 1.3 (R7 make run)
+.. table:: Liberty views against the routed macro, release 1.4 (R8t make run)
 
    ===============  ================================================  ======  ======  ======
    Condition        Inputs and clk, outputs                           SS      TT      FF
    ===============  ================================================  ======  ======  ======
    Ideal ramp       0 ps on every input and clk, no load              0.0 ps  0.0 ps  0.0 ps
-   Abutted pair     Partner output's slew, ideal clk, partner input   1.7 ps  0.5 ps  0.3 ps
-                    net (0.58 to 5.65 fF)
-   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    1.2 ps  1.4 ps  1.0 ps
+   Abutted pair     Partner output's slew, ideal clk, partner input   0.2 ps  0.1 ps  0.2 ps
+                    net (0.57 to 5.78 fF)
+   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    0.9 ps  1.3 ps  1.5 ps
                     (10 fF on scan ports)
-   Slow             300 ps on every input and clk, 80 fF              5.1 ps  5.1 ps  5.6 ps
+   Slow             300 ps on every input and clk, 80 fF              5.6 ps  5.6 ps  5.6 ps
    ===============  ================================================  ======  ======  ======
+
+The largest difference under the slow condition is the scan_en to scan_out
+arc, read between the table's 160 and 320 ps points. The views of releases
+1.2 and 1.3 and of run R8s held in each edge's scan_en to scan_out table the
+delay of the other edge, because the view session named the endpoint with -to beside
+-rise_to or -fall_to, and OpenSTA then takes the worst path of either edge.
+The views check did not see it, since each scan output's clock-to-output
+figure lay over the arc, and the pair check read the path 10.7 ps (TT) too
+pessimistic with the R8s views. The view session now names the edge alone,
+and the views check judges each edge of each arc on its own.
 
 The release 1.1 views, written at an ideal ramp with scalar setup and hold,
 were within 1.5 ps under the first condition only. Under the others they
@@ -587,9 +598,6 @@ The weaknesses known at release 1.4 are listed below with their figures.
                                                   whose wire delay does not
                                                   scale with the corner
    Skew over every sink                           67.9 ps of 80 ps at SS          Mostly the input registers above
-   Pair with the views on scan_en to scan_out     10.1 ps (SS) and 10.7 ps (TT)   A chip timed with the views reads
-                                                  less setup slack than flat      that path pessimistic by up to
-                                                                                  10.7 ps
    Register power with the slower clock edges     Clock pins at 50.0 ps at TT     The total is higher than with
                                                                                   faster leaves
    Spare flip-flops on the clock tree             64 sinks, 0.07 mW at their      Clock network 0.45 mW above

@@ -9,7 +9,9 @@ places the macro six times in an abutted row, as described in the document
 *Kortrijk-SPN integration notes*. Release 1.4 is run R8: the synthesis and
 floorplan of release 1.3, spare cells placed after global placement, and
 every later stage built again by the flow of commit f22d467, signed off at
-commit ba7a721 and recorded in *Release 1.4*, with a rehearsal of a
+commit ba7a721, its Liberty views written again from commit 0e5696f and
+signed off again at commit 6830117 (run R8t), and recorded in *Release 1.4*,
+with a rehearsal of a
 metal-only change on spares (run E8), which is not released. Releases 1.3
 (run R7), 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are recorded in
 *Release 1.3*, *Release 1.2*, *Release 1.1* and *Release 1.0*.
@@ -144,26 +146,27 @@ requirements from them.
    Liberty views against the macro           within 5.6 ps at SS, TT and FF, under an
                                              ideal ramp, the pair's slews and loads,
                                              the integration SDC and 300 ps with 80 fF
-   Pair with the views against flat          within 0.4 ps, but the scan_en to scan_out
-                                             path 10.1 ps (SS) and 10.7 ps (TT)
+   Pair with the views against flat          within 1.8 ps on every class at SS, TT
+                                             and FF, the scan_en to scan_out path the
+                                             farthest (run R8t)
    Scan chains                               8, of 782, 782 and six times 781
                                              flip-flops, 64 of them spares
    Spare cells                               32 clusters, 704 gates, 64 flip-flops
-   Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged;
-                                             29 under the release bars
+   Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged
+                                             (R8t); 30 under the release bars with
+                                             the lock (R8q)
    ========================================  ==========================================
 
 4. Open items
 =============
 
-Nothing of the sign-off command stands on the pending list at release 1.4,
-and the sign-off configuration lists no register as clocked apart. One own
-check misses, and the integration notes list every known weakness with its
-figure (section 9).
+Nothing stands on the pending list at release 1.4, and the sign-off
+configuration lists no register as clocked apart. Every own check passes, and
+the integration notes list every known weakness with its figure (section 9).
 
-- The pair read with the views gives the scan_en to scan_out path 10.1 ps
-  (SS) and 10.7 ps (TT) less setup slack than flat, over the 10 ps of the
-  pair check, on the pessimistic side. It stands in signoff/pending.
+- The views of releases 1.2 and 1.3 held in each edge's scan_en to scan_out
+  table the delay of the other edge. A chip that kept those views reads that
+  arc up to about 10 ps off; the views of release 1.4 are measured per edge.
 - The total power rose by 0.60 mW (1.2%) against release 1.3, 0.45 mW of it
   in the clock network, which drives 64 spare flip-flops more.
 - Setup at SS is +41.6 ps on the rst_n input, behind two delay cells of the

@@ -170,7 +170,10 @@ four-state run (out_valid), scan shift, clock tree, pin match and SLVT share
 were rejected from run R2 on (runs/r2_eco.rst), the others from the run that
 added them, and all 16 at release 1.4 (runs/release-1.4.rst), where the scan
 shift case first had to learn that the first flop of a chain may be a spare
-flop with a plain name.
+flop with a plain name. The views check's class of the scan_en to scan_out
+arcs, added after run R8s, rejected a TT late view with 20 ps added to the
+rise table of one arc (21.0 ps against 10 ps) in a run by hand; that bad
+input is not among the 16 of ``make check-bad-inputs``.
 
 The power analysis behind the views (flow/scripts/views_power.tcl) fails when
 the workload's activity reaches fewer than 97% of the netlist's pins, and an

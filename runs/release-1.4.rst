@@ -215,15 +215,54 @@ took 0.09 mW, 0.07 mW of it the spare flip-flops' clock pins, and the logic
 
 Every own check of the make run passed but the pair check with the views
 (scripts/abutted_timing.tcl): the scan_en to scan_out path of the east
-instance reads 10.1 ps (SS) and 10.7 ps (TT) less setup slack with the views
+instance read 10.1 ps (SS) and 10.7 ps (TT) less setup slack with the views
 than flat, against the 10 ps allowed, with 8.7 ps at FF; at release 1.3 it
-was within 2.6 ps. Every other class lies within 0.4 ps, and the views
-against the macro under the pair's slews and loads within 1.7 ps. The cause
-was not found in this release, and the miss stands in signoff/pending. The
-bad input of the scan shift check could not be made in the make run, because
-the first flop of chain 0 is now a spare flop whose plain name the script did
-not match. With that mended (2aa273c), ``make check-bad-inputs`` rejected all
-16 bad inputs.
+was within 2.6 ps. Every other class lay within 0.4 ps. The bad input of the
+scan shift check could not be made in the make run, because the first flop of
+chain 0 is now a spare flop whose plain name the script did not match. With
+that mended (2aa273c), ``make check-bad-inputs`` rejected all 16 bad inputs.
+
+The pair's path report at TT gave the cause. The path passes the scan_out
+gate of chain 5 on a rising edge: flat, the macro takes 97.3 ps from scan_en
+to scan_out_east[5] with the derates, and the late view's rise table gave
+107.1 ps. The view session measured each edge of a combinational arc with
+``find_timing_paths -from scan_en -to PORT -rise_to PORT``; with -to beside
+-rise_to, OpenSTA takes the worst path of either edge, so the rise table held
+the fall delay, 103.8 ps against 94.2 ps at a 160 ps ramp and 10 fF without
+derates, and the early view's fall table the rise delay. The views check did
+not see it, because the clock-to-output figure of each scan output lies over
+its scan_en arc. The view session now names the endpoint by its edge alone
+and stops when a path ends with the other edge, which the old call does
+(0e5696f). The views check gives each edge of each scan_en to scan_out arc a
+figure of its own (7a61b28): on the views committed at c6cf7c0 it read them
+up to 9.2 ps off at TT, on the views written again within 5.6 ps, and a view
+with 20 ps added to one rise table failed it (21.0 ps).
+
+``make views`` on R8's final database wrote the views again from the sources
+0e5696f (R8w, 721 s, no flow stage ran), ``make views-commit`` found the
+integration SDC's insertions unchanged (273.4, 205.8 and 168.1 ps), and only
+the scan_en to scan_out tables and each file's first line changed (13bf168).
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at 6830117 (R8t, in the
+clean clone) then gave SIGNOFF PASS with 28 checks passed, rebuilt 7 of 7,
+the figures equal to R8s's and runs/signoff.csv unchanged, and every own check
+passed and rejected its bad input, the rehearsal's checks included (its
+directed test, the change stage's 4 bad inputs, and SIGNOFF PASS of the
+change's configuration with 28 checks). The release run beside it,
+``signoff run signoff/kortrijk_spn.toml --release -j 6`` at 6830117 (R8q, 21
+minutes), gave SIGNOFF PASS with 30 checks passed, record 16 of 16 and the
+lock 3 of 3, with the testbench lock at hand in this run. The make run took
+53 minutes with no flow stage run. The pair with the views now lies within
+1.8 ps of flat on every class at every corner:
+
+.. table:: Pair check with the views, scan_en to scan_out setup, ps
+
+   ======  ========  ==========  ==========  ==========
+   Corner  Flat      R8s views   R8t views   Difference
+   ======  ========  ==========  ==========  ==========
+   SS      26.3      16.2        24.9        -1.4
+   TT      105.6     94.9        104.1       -1.6
+   FF      149.0     140.3       147.2       -1.8
+   ======  ========  ==========  ==========  ==========
 
 The make run then ran the rehearsal's checks. The directed test failed on
 the released RTL and passed on the changed RTL and on the netlist of the
@@ -268,9 +307,6 @@ so the change's figures are judged against their own rows.
 5. Open items
 =============
 
-- The pair read with the views misses the pair check on the scan_en to
-  scan_out path by 0.1 ps (SS) and 0.7 ps (TT), cause not found
-  (signoff/pending).
 - The total power rose 1.2% against release 1.3, 0.45 mW of it in the clock
   network; the aim was 1% with the spares' leakage aside.
 - Setup at SS fell to +41.6 ps on the rst_n input, behind two delay cells of

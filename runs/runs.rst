@@ -52,6 +52,9 @@ produce the figure.
    R8r   d86e2de   Release run     +41.6     0       +11.0   -         0    30,206    4,547 um2
    E8t   f3b4329   Change, trial   +24.5     0       -13.7   0         0    29,856    4,510 um2
    E8    ba7a721   Change          +29.0     0       +11.0   0         0    30,206    4,547 um2
+   R8w   0e5696f   Views           -         -       -       -         -    30,206    4,547 um2
+   R8t   6830117   Sign-off        +41.6     0       +11.0   -         0    30,206    4,547 um2
+   R8q   6830117   Release run     +41.6     0       +11.0   -         0    30,206    4,547 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -123,3 +126,8 @@ Records:
   on the release database (E8), its directed test and its sign-off run
   (release-1.4.rst). E8's first routing left one short, and E8 is the second,
   with one spare passed over.
+- R8w to R8q: the views written again on R8's final database with each edge
+  of the scan_en to scan_out arcs measured on its own, in the same clean
+  clone with no flow stage run, the recorded sign-off run with every own
+  check and the rehearsal's checks, and the release run (release-1.4.rst,
+  section 4).

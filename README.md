@@ -19,11 +19,12 @@ every kind. The synthesis and floorplan of release 1.3 are kept, and the
 placement and every later stage ran again. Its whole sign-off run gives
 **SIGNOFF PASS** with 28 checks passed, in both modes at SS, TT and FF, with
 the committed views judged equal to those just built, and the run under the
-release bars gives **SIGNOFF PASS** with 29 checks (runs/release-1.4.rst).
-Every own check rejects its bad input, and every one passes but one: two
-abutted instances read with the views give the scan_en to scan_out path up
-to 10.7 ps less setup slack than flat timing, against the 10 ps allowed,
-which stands open. Hold at FF is +11.0 ps, setup at SS +41.6 ps.
+release bars, with the testbench lock compared, gives **SIGNOFF PASS** with 30
+checks (run R8q at commit 6830117, runs/release-1.4.rst).
+Every own check passes and rejects its bad input, two abutted instances read
+with the views among them, within 1.8 ps of flat timing on every port class
+once the views' scan_en to scan_out tables were measured for each edge
+(run R8t). Hold at FF is +11.0 ps, setup at SS +41.6 ps.
 
 A stage, `make metal-eco`, makes a change on the released database by
 rewiring spares alone, and was rehearsed on one change (run E8): rows that
@@ -44,7 +45,9 @@ The table gives each target of the specification against the measured figure
 of release 1.4, with the run and commit that gave it. Sign-off figures are
 from the whole `signoff` run of release 1.4 (run R8s, `make signoff
 SIGNOFF_FLAGS=--record` at commit ba7a721, runs/signoff.csv), and own-script
-figures from the own checks of the same make run.
+figures from the own checks of the same make run. Run R8t repeated that make
+run at commit 6830117 on the views written again (R8w, sources 0e5696f), with
+every sign-off figure equal; the rows of the views and the pair name it.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -64,8 +67,8 @@ figures from the own checks of the same make run.
 | DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R8s sign-off, ba7a721 |
 | SLVT share | at most 28% of cells | 11.8% | own script, R8 make run, ba7a721 |
 | Spare cells | every register and logic cell within 30 um of a full cluster, about 2% of the cell area | 32 clusters, 704 gates and 64 flip-flops, 99.8 um2 (2.2%); 26.1 um at placement, 34.2 um on the final database (a hold buffer of the last repair) | place stage and own script, R8, f22d467 |
-| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (1.7 ps), the integration SDC's drivers and loads (2.3 ps) and 300 ps with 80 fF (5.6 ps) | own script, R8 make run, ba7a721 |
-| Two abutted instances, SS, TT and FF | setup and hold met, views within 10 ps of flat | met flat and with the views; boundary hold +155.9 ps (SS), +99.2 ps (TT) and +66.3 ps (FF) flat; the scan_en to scan_out path with the views **10.1 ps (SS) and 10.7 ps (TT) from flat**, listed open, every other class within 0.4 ps | own script, R8 make run, ba7a721 |
+| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port and each edge of the scan_en to scan_out arcs within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (0.2 ps; 1.7 ps with the views of R8s), the integration SDC's drivers and loads (1.5 ps; 2.3 ps) and 300 ps with 80 fF (5.6 ps, the scan_en to scan_out arc between its 160 and 320 ps points) | own script, R8t make run, 6830117 |
+| Two abutted instances, SS, TT and FF | setup and hold met, views within 10 ps of flat | met flat and with the views; boundary hold +155.9 ps (SS), +99.2 ps (TT) and +66.3 ps (FF) flat; every class with the views within 1.8 ps of flat, the scan_en to scan_out path the farthest (1.4, 1.6 and 1.8 ps; 10.1 and 10.7 ps at SS and TT with the views of R8s) | own script, R8t make run, 6830117 |
 | One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +11.0 ps at FF | own script, R8 make run, ba7a721 |
 | East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own script, R8 make run, ba7a721 |
 | Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains of 782 and 781 flip-flops | own script, R8 make run, ba7a721 |
@@ -100,6 +103,11 @@ Closed at 1.4 (figures of R8s and E8):
   skew 67.9 ps, the input register lead 34.2 ps with no offset entry, the
   clock network 4.73 mW, SLVT 11.8%, IR drop 1.09% and 0.96%, DRC and LVS,
   the views within 5.6 ps of the macro.
+- Two abutted instances read with the views lie within 1.8 ps of flat timing
+  on every port class at SS, TT and FF (R8t). The views of R8s gave the
+  scan_en to scan_out path 10.1 ps (SS) and 10.7 ps (TT) too little slack,
+  because each edge's table held the other edge's delay; the views check now
+  judges each edge of those arcs (runs/release-1.4.rst, section 4).
 
 Closed at 1.3 and earlier and standing at 1.4:
 
@@ -120,9 +128,6 @@ Closed at 1.3 and earlier and standing at 1.4:
 
 Open at 1.4:
 
-- Two abutted instances read with the release 1.4 views give the scan_en to
-  scan_out path 10.1 ps (SS) and 10.7 ps (TT) less setup slack than flat, over
-  the 10 ps that the pair check allows, on the pessimistic side (signoff/pending).
 - The total power rose 0.60 mW (1.2%) against release 1.3, over the 1% aimed
   at: the clock network took 0.45 mW (the guidance branch's builder levels
   gained 34 buffers, and the detours 8), the registers 0.09 mW (the spare
