@@ -5,7 +5,6 @@
 
 SHELL      := /bin/bash
 NUM_CORES  ?= 8
-SIGNOFF    := signoff run signoff/kortrijk_spn.toml
 PYTHON     ?= python3
 # --record writes the figures of a whole run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -15,6 +14,15 @@ SIGNOFF_FLAGS ?=
 all: place
 
 include flow/flow.mk
+SIGNOFF := signoff run signoff/$(GRADE_NAME).toml
+
+# A faster grade's design description differs in its clock alone and is
+# written from the 1.0 GHz grade's
+GRADE_DESIGN := $(if $(filter 1g0,$(GRADE)),design.json,$(GRADE_BUILD)/design.json)
+
+$(GRADE_BUILD)/design.json: design.json scripts/grade_design.py flow/grades/$(GRADE).mk
+	mkdir -p $(GRADE_BUILD)
+	$(PYTHON) scripts/grade_design.py design.json --period-ps $(CLOCK_PERIOD_PS) --out $@
 include flow/views.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -26,18 +34,18 @@ include eco/eco.mk
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+bench: $(GRADE_DESIGN)
+	$(SIGNOFF) --only lock,design,bench --out $(GRADE_BUILD)/signoff/bench
 
-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+function: $(GRADE_DESIGN)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(GRADE_BUILD)/signoff/function
 
 # ============================================================================
 # Placed design checks
 # ============================================================================
 
-early: place
-	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+early: place $(GRADE_DESIGN)
+	$(SIGNOFF) --early $(PLACED_ODB) --out $(GRADE_BUILD)/signoff/early
 
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
@@ -68,9 +76,9 @@ OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-
 
 # The rehearsal of a metal-only change follows the release's own sign-off,
 # with a sign-off run of its own
-signoff: gds views
+signoff: gds views $(GRADE_DESIGN)
 	@status=0; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/kortrijk_spn || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/$(GRADE_NAME) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k metal-eco-directed metal-eco-bad-inputs metal-eco-signoff || status=1; \
 	exit $$status

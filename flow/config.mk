@@ -57,7 +57,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Mapping
 # ============================================================================
 
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The grade's period, passed by the project's make
+ifeq ($(CLOCK_PERIOD_PS),)
+$(error CLOCK_PERIOD_PS is not set; the project's make passes the grade's period)
+endif
+export ABC_CLOCK_PERIOD_IN_PS = $(CLOCK_PERIOD_PS)
 
 # The stock full and half adder cells are slow at this period
 export ADDER_MAP_FILE =

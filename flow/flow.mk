@@ -5,13 +5,23 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 8
-FLOW_BUILD ?= build/flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# GRADE picks the speed grade: 1g0 (1.0 GHz, the default) or 1g2 (1.2 GHz).
+# Each grade has its own period, build folder and views.
+GRADE ?= 1g0
+ifeq ($(wildcard $(FLOW_DIR)/grades/$(GRADE).mk),)
+$(error GRADE is 1g0 or 1g2, not $(GRADE))
+endif
+include $(FLOW_DIR)/grades/$(GRADE).mk
+
+FLOW_BUILD ?= $(GRADE_BUILD)/flow
 
 ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7),)
 $(error FLOW_HOME ($(FLOW_HOME)) has no asap7 platform)
 endif
 
-FLOW_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_PROJECT  := $(abspath $(FLOW_DIR)/..)
 FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
 FLOW_OUT      := $(abspath $(FLOW_BUILD))
@@ -19,10 +29,12 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_ORFS     := $(FLOW_OUT)/orfs
 FLOW_SYNTH    := $(FLOW_ORFS)/results/asap7/kortrijk_spn/base
 
+FLOW_GRADE  := $(FLOW_DIR)/grades/$(GRADE).mk $(FLOW_DIR)/grades/$(GRADE).tcl
 FLOW_COMMON := $(FLOW_SCRIPTS)/settings.tcl \
-               $(FLOW_DIR)/constraints/kortrijk_spn.sdc
+               $(FLOW_DIR)/constraints/kortrijk_spn.sdc $(FLOW_GRADE)
 
-FLOW_ENV := FLOW_BUILD=$(FLOW_OUT) PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(NUM_CORES)
+FLOW_ENV := FLOW_BUILD=$(FLOW_OUT) PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(NUM_CORES) \
+  GRADE=$(GRADE) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) RESET_BUDGET_PS=$(RESET_BUDGET_PS)
 
 # Results for the rest of the project
 PLACED_ODB       := $(FLOW_BUILD)/3_place.odb
@@ -63,9 +75,12 @@ flow_openroad = env $(FLOW_ENV) \
 # ============================================================================
 
 # ORFS runs the synthesis only, with its do- targets, so its own date checks
-# never decide
-flow_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# never decide. Its file of the clock period follows the SDC's date alone, so
+# it is written again for the grade's period.
+flow_synth = rm -f $(FLOW_SYNTH)/clock_period.txt && \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_ORFS) NUM_CORES=$(NUM_CORES) \
+  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) RESET_BUDGET_PS=$(RESET_BUDGET_PS) \
   do-yosys-canonicalize do-yosys do-1_synth && \
   mkdir -p $(FLOW_OUT)/reports && \
   cp $(FLOW_SYNTH)/1_2_yosys.v $(FLOW_OUT)/1_synth.v && \
@@ -75,7 +90,7 @@ flow_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 synth:
 	$(call flow_stage,synth,$(FLOW_OUT)/1_synth.v, \
 	  $(wildcard $(FLOW_PROJECT)/rtl/*.sv) $(FLOW_DIR)/config.mk \
-	  $(FLOW_DIR)/constraints/kortrijk_spn.sdc, \
+	  $(FLOW_DIR)/constraints/kortrijk_spn.sdc $(FLOW_DIR)/grades/$(GRADE).mk, \
 	  $(flow_synth))
 
 # ============================================================================

@@ -27,8 +27,13 @@ proc matching_lib_cells {pattern} {
 # Clock
 # ============================================================================
 
+# The grade gives the functional period and the reset budget, as variables
+# of the sign-off mode and in the flow's environment
 if {![info exists clock_period]} {
   set clock_period 1000
+  if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set clock_period $::env(CLOCK_PERIOD_PS)
+  }
 }
 
 create_clock -name clk -period $clock_period [matching_ports clk]
@@ -94,7 +99,13 @@ set_output_delay {*}$outside -max 350 $stream_outputs
 set_output_delay {*}$outside -min   0 $stream_outputs
 
 # Reset
-set_input_delay  {*}$outside -max 500 $reset_input
+if {![info exists reset_budget]} {
+  set reset_budget 500
+  if {[info exists ::env(RESET_BUDGET_PS)]} {
+    set reset_budget $::env(RESET_BUDGET_PS)
+  }
+}
+set_input_delay  {*}$outside -max $reset_budget $reset_input
 set_input_delay  {*}$outside -min   0 $reset_input
 
 # Scan interface. Outside shift the scan ports carry no data, and they take

@@ -5,6 +5,7 @@
 
 set clock_period 5000
 set scan_budget  1250
+set reset_budget 500
 
 set scan_enable [get_ports -quiet scan_en]
 if {[llength $scan_enable] == 0} {

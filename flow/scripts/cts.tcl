@@ -164,10 +164,8 @@ set delay_step   22.0
 
 # Input registers are clocked early, because the stream budget counts from
 # the mean register clock and the neighbour's data may change right after it.
-# Sign-off holds every port register within 50 ps of the mean. The lead is
-# set on the estimate under the specification's 35 ps, because the extracted
-# tree of run R6 added 7.6 ps to it.
-set input_lead 26.0
+# Sign-off holds every port register within 5% of the period of the mean.
+# The grade's settings give the lead.
 set input_leaves [input_register_leaves]
 puts "Input register leaves: [llength $input_leaves]"
 

@@ -173,6 +173,14 @@ set spare_kinds {
 }
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The grade's own settings come last and may replace any setting above
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1g0"}]
+source $project_home/flow/grades/$grade.tcl
+
+# ============================================================================
 # Procedures
 # ============================================================================
 
