@@ -268,6 +268,7 @@ timing_table {ss ff}
 set hold_margin 11
 
 repair_timing -setup
+repair_reset_hold $hold_margin
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

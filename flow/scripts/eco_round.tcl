@@ -79,6 +79,7 @@ proc hold_endpoints {margin} {
 
 # Hold repair with the HB delay cells, which the platform bars, freed for it
 proc repair_hold {margin} {
+  repair_reset_hold $margin
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $margin
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

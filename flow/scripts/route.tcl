@@ -40,6 +40,7 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
   repair_timing -setup
+  repair_reset_hold 10
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin 10
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

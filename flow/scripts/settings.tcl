@@ -355,6 +355,45 @@ proc spare_reach {} {
   return [list [expr {[lindex $worst 0] / double($dbu)}] [lindex $worst 1] [lindex $worst 2]]
 }
 
+# The reset input reaches an early-clocked register (the clock gate enable)
+# and late-clocked ones through one stem. A hold delay on the stem, where the
+# repair puts it (run R8: two delay cells, 190 ps at SS), delays the early
+# register too and sets the block's setup margin, so each late-clocked
+# register short of the margin gets its own delay cell at its data pin
+# before the general repair runs.
+proc repair_reset_hold {margin {delay_cell HB4xp67_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set added 0
+  unset_dont_use [get_lib_cells */$delay_cell]
+  for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    foreach corner {ss ff} {
+      foreach path [find_timing_paths -from [get_ports rst_n] -path_delay min -scenes $corner \
+                      -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        dict set short [get_full_name $pin] $pin
+      }
+    }
+    if {[dict size $short] == 0} {
+      break
+    }
+    dict for {name pin} $short {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      set box [$inst getBBox]
+      set dbu [$block getDefUnits]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_cell] 0] -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name reset_hold_$added -net_name reset_hold_$added
+      incr added
+    }
+  }
+  set_dont_use [get_lib_cells */$delay_cell]
+  puts "Reset hold: $added delay cells at late-clocked registers"
+  if {[dict size $short] > 0} {
+    error "rst_n hold under $margin ps at [dict keys $short] after $added delay cells"
+  }
+}
+
 # Fails on any endpoint or port that the constraints leave untimed
 proc require_constrained {} {
   sta::redirect_string_begin
