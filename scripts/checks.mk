@@ -49,3 +49,14 @@ fourstate-final: scan-shift-final
 # Hold buffers of the final database by path class, clock buffers by role
 buffer-report:
 	CHECK_DB=$(CHECK_FLOW)/6_final.odb openroad -no_init -exit scripts/buffer_report.tcl
+
+# ============================================================================
+# Drop-in
+# ============================================================================
+
+.PHONY: check-drop-in
+
+# The integration SDC is written apart from the other views, so it is
+# written first as well
+check-drop-in: views views-sdc
+	$(PYTHON) scripts/drop_in.py $(VIEWS_OUT)
