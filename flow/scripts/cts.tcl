@@ -226,8 +226,9 @@ puts [format "Input registers %.1f to %.1f ps, mean register clock %.1f ps,\
   $earliest [tcl::mathfunc::max {*}$inputs] $mean_clock $lead $reference]
 
 # Extraction put the earliest input register of run R6 about 13 ps further
-# from the mean register clock than the estimate, and sign-off allows 50 ps
-set input_spread_limit 36.0
+# from the mean register clock than the estimate, and sign-off allows 5% of
+# the period (50 ps at 1.0 GHz)
+set input_spread_limit [expr {0.05 * [get_property [get_clocks clk] period] - 14.0}]
 if {$mean_clock - $earliest > $input_spread_limit} {
   error [format "input register %.1f ps before the mean register clock, over %.1f ps" \
     [expr {$mean_clock - $earliest}] $input_spread_limit]
