@@ -4,7 +4,7 @@
 # ============================================================================
 
 # The input leaves' lead before the mean register clock. Sign-off holds the
-# port registers within 41.7 ps of the mean at 833 ps. In run R8 the
-# earliest input register sat 20 ps further ahead than this estimate, so the
-# lead is 10 ps under the 1.0 GHz grade's.
-set input_lead 16.0
+# port registers within 41.7 ps of the mean at 833 ps. With a lead of 16 ps
+# the earliest input register of run A1 lay 28.5 ps ahead on the estimate,
+# and extraction adds about 13 ps, so the lead is 12 ps.
+set input_lead 12.0

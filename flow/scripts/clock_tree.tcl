@@ -377,6 +377,80 @@ proc merge_leaves {heads max_sinks max_diameter} {
 # Detours
 # ============================================================================
 
+# The builder can hang a cluster of sinks on a tap far from them, and the
+# leaf merge then moves the leaf buffer to its sinks, so one wire crosses the
+# die (run A1 of the 1.2 GHz grade: 100 um to a leaf of clk_guide, 117 ps).
+# Each leaf further than max_distance (Manhattan) from its driver is hung on
+# the nearest buffer of the same branch that drives leaves. Returns the
+# number of leaves moved.
+proc rehang_distant_leaves {head max_distance} {
+  set leaves {}
+  set taps {}
+  set pending [list [output_net $head]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_leaves 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_buffer $inst] || [output_net $inst] eq "NULL"} {
+        continue
+      }
+      set below [output_net $inst]
+      if {[llength [sink_insts $below]] == [llength [$below getITerms]] - 1} {
+        lappend leaves $inst
+        set drives_leaves 1
+      } else {
+        lappend pending $below
+      }
+    }
+    if {$drives_leaves} {
+      lappend taps $net
+    }
+  }
+
+  set moved 0
+  foreach leaf $leaves {
+    set input [clock_input $leaf]
+    set driver_net [$input getNet]
+    set driver {}
+    foreach iterm [$driver_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [centre $leaf] x y
+    lassign [centre $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu $max_distance]} {
+      continue
+    }
+    set nearest {}
+    foreach tap $taps {
+      foreach iterm [$tap getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [centre [$iterm getInst]] tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $tap]
+        }
+      }
+    }
+    if {$nearest eq "" || [lindex $nearest 1] eq $driver_net} {
+      continue
+    }
+    $input disconnect
+    $input connect [lindex $nearest 1]
+    puts [format "Leaf %s hung from %s to %s, %.1f um away" [$leaf getName] [$driver getName] \
+      [[lindex $nearest 1] getName] [microns [lindex $nearest 0]]]
+    incr moved
+  }
+  return $moved
+}
+
 # Points along a path from one location to another that drops to the band
 # below the SRAM row, runs along it and rises again, one every step
 proc band_path {from to band_y step} {

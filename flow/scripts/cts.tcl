@@ -112,6 +112,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Dummy loads removed: $dummies"
+
+set rehung 0
+foreach head $branches {
+  incr rehung [rehang_distant_leaves $head 60.0]
+}
+puts "Distant leaves hung on a nearer tap: $rehung"
 detailed_placement
 estimate_parasitics -placement
 
