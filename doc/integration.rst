@@ -724,13 +724,17 @@ and writes build/metal_eco:
    ================  ==============================================================
    Step              Result
    ================  ==============================================================
+   Spare access      The free spares with a pin that the router cannot reach under
+                     the held wires, in blocked_spares.txt. The step fails when a
+                     register or logic cell lies more than 60 um from every usable
+                     spare of a kind
    Source            A copy of the project with the patch applied, its design
                      description and its directed cases
    Synthesis         The changed RTL's netlist, the same flow as the release
    Cones             The registers whose next state changed, found by proof, and
                      their fan-in cones, cut at registers, ports and macros, mapped
                      onto the spare kinds alone and proven by SAT
-   Rewiring          Each gate on the nearest free spare of its kind, within
+   Rewiring          Each gate on the nearest usable spare of its kind, within
                      60 um of the registers it reads and feeds, each new register on
                      a spare flip-flop of the same clock gate; logic that the
                      change frees gets tied inputs, and every tie keeps a load
@@ -759,11 +763,43 @@ pins, outline and clock tree of the released database.
 
 A change of the rehearsal's size, 34 gates and a flip-flop, takes about 17
 minutes, most of it in the detailed route of the changed nets, plus a sign-off
-run of the change (15 minutes at 8 threads for the rehearsal). The first routing of the rehearsal left one short after 64
-router iterations (1,577 s), between a changed net and the held wire of a
-cluster's high tie over the spare's output pin. The stage then stops with the
-router's report. Such a spare is listed with the change in a pass-over file
-(eco/rehearsal.pass_over) and the next nearest spare is taken.
+run of the change (15 minutes at 8 threads for the rehearsal). ``make
+metal-eco-rewire`` stops ahead of the route, with the spares taken listed in
+eco_changes.txt.
+
+The first routing of the rehearsal left one short after 64 router iterations
+(1,577 s), between a changed net and the held wire of a cluster's high tie
+over the output pin of spare_23_nor2_3. The ECO round and the last hold
+repair route every signal net again, and a spare's output has no net, so it
+reserves no access point and any other net may run over it. On run R8 the
+ECO round laid an M2 wire over the pin's lower access points and the last
+hold repair laid the tie's M2 wire and via over the upper ones.
+
+The access step (eco/scripts/spare_access.tcl) finds such spares on the
+database alone, before the rewiring. It takes the access points that the
+detailed router would use for each pin that a change connects (the outputs,
+the tied inputs and a flop's D pin): the points of the M1 and M2 tracks over
+the pin's shapes, with centre lines only where a pin has fewer than three
+such points, and the via lying inside the cell clear of its other pins. A pin
+is blocked when every one of its points lies within the minimum spacing of a
+wire or via of another net. The nets on the spare's own pins are not counted,
+because a change that uses the spare routes them again. The step takes about
+one minute, and on the routed and final databases of run R8 it gives the
+counts below.
+
+.. table:: Blocked spares on the databases of run R8
+
+   ==========================  ===========  ===============================
+   Database                    Blocked      Worst reach to a usable spare
+   ==========================  ===========  ===============================
+   Routed (5_route.odb)        8 of 768     35.2 um (OR2)
+   Final (6_final.odb)         5 of 768     33.6 um (INV)
+   ==========================  ===========  ===============================
+
+On the final database the step lists spare_23_nor2_3, and the rewiring of the
+rehearsal takes the same spares as it did with that spare passed over by
+hand. On the routed database it does not list that spare, which the trial
+E8t had routed clean there.
 
 10.3 What the chip runs again
 -----------------------------

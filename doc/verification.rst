@@ -195,8 +195,11 @@ metal-eco-bad-inputs`` (eco/scripts/bad_inputs.sh, run by ``make signoff``)
 gives each check of the stage a bad input: the released netlist in place of
 the changed one (directed test); a mapping with one NOR2 turned into a NAND2
 (the cone proof); a reach of 2 um (the rewiring stops, naming the kind and
-the place); and a list of changed nets without its first net, whose new wire
-then differs from the database before routing (held-wire comparison). The
+the place); a copy of the final database with an M2 wire of a new net over
+every track of the XNOR2 spares within 20 um of the west edge (the access
+check fails, with a front-end cell 74.5 um from the nearest usable XNOR2);
+and a list of changed nets without its first net, whose new wire then differs
+from the database before routing (held-wire comparison). The
 placement stage stops when a cell lies more than 30 um from every spare
 cluster, which the first trial placement of run R8 did (runs/release-1.4.rst).
 

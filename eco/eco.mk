@@ -3,9 +3,7 @@
 # Metal-only change of the released database on spare cells
 # ============================================================================
 
-ECO_PATCH     ?= eco/rehearsal.patch
-# Spares that the router could not reach for this change, if any
-ECO_PASS_OVER ?= $(basename $(ECO_PATCH)).pass_over
+ECO_PATCH   ?= eco/rehearsal.patch
 ECO_DIR     := build/metal_eco
 ECO_OUT     := $(abspath $(ECO_DIR))
 ECO_SOURCE  := $(ECO_OUT)/source
@@ -16,7 +14,7 @@ ECO_SIGNOFF := signoff run signoff/kortrijk_spn_eco.toml
 # The patch may change these, and is applied to a copy of them
 ECO_COPY := rtl tb tests model doc flow design.json
 
-.PHONY: metal-eco metal-eco-directed metal-eco-bad-inputs metal-eco-signoff
+.PHONY: metal-eco metal-eco-rewire metal-eco-directed metal-eco-bad-inputs metal-eco-signoff
 
 # ============================================================================
 # Patched copy and its synthesis
@@ -32,6 +30,7 @@ metal_eco_source = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
 
 metal_eco_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ECO_SOURCE)/flow/config.mk WORK_HOME=$(ECO_OUT)/orfs NUM_CORES=$(NUM_CORES) \
+  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) RESET_BUDGET_PS=$(RESET_BUDGET_PS) \
   do-yosys-canonicalize do-yosys do-1_synth && \
   cp $(ECO_OUT)/orfs/results/asap7/kortrijk_spn/base/1_2_yosys.v $(ECO_OUT)/1_synth.v
 
@@ -43,9 +42,14 @@ ECO_INPUTS := $(ECO_PATCH) $(wildcard rtl/*.sv) design.json $(FLOW_DIR)/config.m
 # ============================================================================
 
 # The released database is only read. Each step runs again when the content
-# of its inputs changes.
-metal-eco: gds
+# of its inputs changes. make metal-eco-rewire stops ahead of the route, with
+# the spares taken in eco_changes.txt.
+metal-eco-rewire: gds
 	@mkdir -p $(ECO_OUT)
+	$(call flow_stage,metal_eco_access,$(ECO_OUT)/blocked_spares.txt, \
+	  $(FINAL_ODB) $(ECO_SCRIPTS)/spare_access.tcl $(ECO_SCRIPTS)/wires.tcl $(FLOW_SCRIPTS)/settings.tcl, \
+	  env $(ECO_ENV) ECO_FINAL_DB=$(abspath $(FINAL_ODB)) ECO_BLOCKED=$(ECO_OUT)/blocked_spares.txt \
+	    openroad -no_init -exit $(ECO_SCRIPTS)/spare_access.tcl)
 	$(call flow_stage,metal_eco_source,$(ECO_OUT)/design.json, \
 	  $(ECO_INPUTS), \
 	  $(metal_eco_source))
@@ -59,11 +63,14 @@ metal-eco: gds
 	    --out $(ECO_OUT)/cones.json)
 	$(call flow_stage,metal_eco_rewire,$(ECO_OUT)/6_eco_netlist.odb, \
 	  $(ECO_OUT)/cones.json $(FINAL_ODB) $(ECO_SCRIPTS)/rewire.tcl $(FLOW_SCRIPTS)/settings.tcl \
-	  $(wildcard $(ECO_PASS_OVER)), \
-	  env $(ECO_ENV) ECO_CONES=$(ECO_OUT)/cones.json ECO_PASS_OVER=$(abspath $(ECO_PASS_OVER)) \
+	  $(ECO_OUT)/blocked_spares.txt, \
+	  env $(ECO_ENV) ECO_CONES=$(ECO_OUT)/cones.json ECO_BLOCKED=$(ECO_OUT)/blocked_spares.txt \
 	    openroad -no_init -exit $(ECO_SCRIPTS)/rewire.tcl)
+
+metal-eco: metal-eco-rewire
 	$(call flow_stage,metal_eco_route,$(ECO_OUT)/6_final.odb, \
-	  $(ECO_OUT)/6_eco_netlist.odb $(ECO_OUT)/eco_nets.txt $(ECO_SCRIPTS)/route.tcl, \
+	  $(ECO_OUT)/6_eco_netlist.odb $(ECO_OUT)/eco_nets.txt $(ECO_SCRIPTS)/route.tcl \
+	  $(ECO_SCRIPTS)/wires.tcl, \
 	  env $(ECO_ENV) ECO_DB=$(ECO_OUT)/6_eco_netlist.odb ECO_NETS=$(ECO_OUT)/eco_nets.txt \
 	    ECO_OUT=$(ECO_OUT)/6_final.odb openroad -no_init -exit $(ECO_SCRIPTS)/route.tcl)
 	$(call flow_stage,metal_eco_final,$(ECO_OUT)/6_final.v, \

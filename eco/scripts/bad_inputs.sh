@@ -27,7 +27,7 @@ expect_failure() {
     echo "eco_bad_inputs: $name PASSED on a bad input, see $log"
     missed=1
   else
-    echo "eco_bad_inputs: $name rejected its bad input: $(grep -E '^(directed: FAIL|cones: |Error: )' "$log" | tail -n 1 | cut -c1-160)"
+    echo "eco_bad_inputs: $name rejected its bad input: $(grep -E '^(directed: FAIL|cones: |Error: |SPARE ACCESS FAIL)' "$log" | tail -n 1 | cut -c1-160)"
   fi
 }
 
@@ -37,7 +37,7 @@ cannot() {
 }
 
 for file in "$eco/cones.json" "$eco/kinds.json" "$eco/6_final.odb" "$eco/6_eco_netlist.odb" \
-            "$eco/eco_nets.txt" "$eco/source/design.json" \
+            "$eco/eco_nets.txt" "$eco/blocked_spares.txt" "$eco/source/design.json" \
             build/flow/6_final.odb build/flow/6_final.v; do
   [ -s "$file" ] || { echo "eco_bad_inputs: missing $file, run make metal-eco first"; exit 1; }
 done
@@ -79,7 +79,58 @@ fi
 
 expect_failure rewire env FLOW_BUILD="$(realpath build/flow)" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
   NUM_CORES=4 ECO_BUILD="$(realpath "$work")/rewire" ECO_CONES="$(realpath "$eco/cones.json")" ECO_REACH=2 \
-  openroad -no_init -exit eco/scripts/rewire.tcl
+  ECO_BLOCKED="$(realpath "$eco/blocked_spares.txt")" openroad -no_init -exit eco/scripts/rewire.tcl
+
+# ============================================================================
+# Spare access: the XNOR2 spares of the west edge under a wire of another net
+# ============================================================================
+
+# Every M2 track across the XNOR2 spares within 20 um of the west edge gets a
+# segment of a new net, which leaves the front end's cells beyond the reach
+# of any usable XNOR2
+cat > "$work/cover.tcl" <<'TCL'
+read_db $::env(COVER_IN)
+set block  [ord::get_db_block]
+set layer  [[ord::get_db_tech] findLayer M2]
+set tracks [[$block findTrackGrid $layer] getGridY]
+set wire   [odb::dbWire_create [odb::dbNet_create $block access_cover]]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+set covered 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![regexp {^spare_[0-9]+_xnor2_[0-9]+$} [$inst getName]] || [$box xMin] + [$box xMax] > 40000} {
+    continue
+  }
+  foreach y $tracks {
+    if {$y > [$box yMin] && $y < [$box yMax]} {
+      $encoder newPath $layer ROUTED
+      $encoder addPoint [$box xMin] $y
+      $encoder addPoint [$box xMax] $y
+    }
+  }
+  incr covered
+}
+$encoder end
+if {$covered == 0} {
+  error "no XNOR2 spare within 20 um of the west edge"
+}
+write_db $::env(COVER_OUT)
+TCL
+if env COVER_IN="$(realpath build/flow/6_final.odb)" COVER_OUT="$(realpath "$work")/6_final_covered.odb" \
+     openroad -no_init -exit "$work/cover.tcl" > "$work/cover.log" 2>&1 &&
+   [ -s "$work/6_final_covered.odb" ]; then
+  expect_failure access env FLOW_BUILD="$(realpath build/flow)" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
+    NUM_CORES=4 ECO_FINAL_DB="$(realpath "$work")/6_final_covered.odb" \
+    ECO_BLOCKED="$(realpath "$work")/blocked_spares.txt" openroad -no_init -exit eco/scripts/spare_access.tcl
+  # A failure for another reason is a miss
+  if ! grep -q '^SPARE ACCESS FAIL: .* usable xnor2 ' "$work/access.log"; then
+    echo "eco_bad_inputs: access did not fail on the reach of the XNOR2 spares, see $work/access.log"
+    missed=1
+  fi
+else
+  cannot access
+fi
 
 # ============================================================================
 # Held wires: a changed net left off the list, so its new wire reads as moved

@@ -124,22 +124,26 @@ proc clock_gate_of {iterm} {
   }
 }
 
-# Spares whose pins the router could not reach on this database are listed
-# with the change and passed over
+# Spares with a pin that the router cannot reach under the held wires, as
+# the access check of this database lists them, are passed over
 set pass_over {}
-if {[info exists ::env(ECO_PASS_OVER)] && [file exists $::env(ECO_PASS_OVER)]} {
-  set file [open $::env(ECO_PASS_OVER)]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(spare_\S+)} $line -> name]} {
-      if {[$block findInst $name] eq "NULL"} {
-        error "spare $name of $::env(ECO_PASS_OVER) is not in the database"
-      }
-      lappend pass_over $name
-    }
+set file [open $::env(ECO_BLOCKED)]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq "" || [string match #* $line]} {
+    continue
   }
-  close $file
-  puts "Spares passed over: $pass_over"
+  if {![regexp {^(spare_\S+)\s+\S+\s+\S} $line -> name]} {
+    error "unparsed line of $::env(ECO_BLOCKED): $line"
+  }
+  if {[$block findInst $name] eq "NULL"} {
+    error "spare $name of $::env(ECO_BLOCKED) is not in the database"
+  }
+  if {$name ni $pass_over} {
+    lappend pass_over $name
+  }
 }
+close $file
+puts "Spares passed over: $pass_over"
 
 # Free spares by kind, with their places
 set free {}

@@ -194,9 +194,10 @@ signoff` runs all three after the release's own sign-off. Integration notes
 section 10 gives the stage and what the chip runs again after a change.
 
 The change stage has checks of its own, each seen to reject a bad input
-(`make metal-eco-bad-inputs`): the SAT proof of the mapped cones, the stop
-when no spare of a kind lies within reach, the comparison of every held
-wire with the released database, and the directed test on three designs.
+(`make metal-eco-bad-inputs`): the router access to the spares' pins under
+the held wires, the SAT proof of the mapped cones, the stop when no spare of
+a kind lies within reach, the comparison of every held wire with the released
+database, and the directed test on three designs.
 The placement stage stops when a cell lies more than 30 um from every spare
 cluster.
 
