@@ -87,7 +87,12 @@ signoff: gds views $(GRADE_DESIGN)
 # Continuous integration
 # ============================================================================
 
-ci: function fourstate chain place early check-floorplan scan-shift
+# The 1.2 GHz grade's bench at its period, its placed constraints and floorplan
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory bench early check-floorplan GRADE=1g2 NUM_CORES=$(NUM_CORES)
+
+ci: function fourstate chain place early check-floorplan scan-shift ci-grade
 
 clean:
 	rm -rf build/flow build/signoff build/metal_eco

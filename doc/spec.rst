@@ -20,6 +20,32 @@ iterations need. One frame is 4 x 512 x 1440 = 2,949,120 beats, or 2.95 ms at
 The block is one hardened level. The level, the top module and the sign-off
 configuration are all named ``kortrijk_spn``. There is no internal partition.
 
+The block is built in two speed grades from one commit, the 1.0 GHz grade
+and a 1.2 GHz grade (clk at 833 ps in func). They share the RTL, the
+floorplan, every pin, the power grid and the clock insertion that the chip's
+tree balances to, so that a chip swaps six instances of one grade for six of
+the other and changes only its clock and the views. The grades differ in the
+figures below, and each has its own sign-off configuration
+(``kortrijk_spn_1g2`` for the faster grade), build and views.
+
+.. table:: Speed grades
+
+   ============================  =============  =============
+   Figure                        1.0 GHz grade  1.2 GHz grade
+   ============================  =============  =============
+   clk period in func            1,000 ps       833 ps
+   rst_n budget in func          500 ps         420 ps
+   rst_n budget in shift         500 ps         500 ps
+   Input register lead (SS)      35 ps          20 ps
+   Port register window          50 ps          41.7 ps
+   SRAM power for IR analysis    4.0 mW         4.8 mW
+   Power goal at TT              none           64.9 mW
+   ============================  =============  =============
+
+The stream budgets (350 ps in and out), the shift clock (200 MHz), the
+outline and every other limit are the same for both grades. The reset budget
+is about half the period in func in both grades.
+
 Each output pixel is a weighted sum of eight neighbours that the guidance picks
 from the 7 x 7 window around it. The block therefore holds three rows of depth
 ahead of the centre and three behind it, in one SRAM, and delays the guidance
@@ -42,8 +68,8 @@ The parameters below are fixed for this design.
    ============  =======  ==========================================
 
 The clock is ``clk``, both as a port and as the SDC clock. The modes are
-``func`` (clk at 1.0 ns, scan_en = 0) and ``shift`` (clk at 5.0 ns,
-scan_en = 1). The supplies are ``VDD`` and ``VSS``.
+``func`` (clk at the grade's period, 1.0 ns or 833 ps, scan_en = 0) and
+``shift`` (clk at 5.0 ns, scan_en = 1). The supplies are ``VDD`` and ``VSS``.
 
 3. Units
 ========
@@ -288,6 +314,13 @@ The reset register delays the reset by one cycle, so the input register still
 discards the beat at the first edge at which rst_n is sampled high. A beat is
 accepted from the second such edge on, as the interface states.
 
+rst_n reaches two registers through one input buffer and one inverter: the
+reset register, which is clocked after the mean register clock, and the
+clock gate enable register, which is clocked before it. The reset register
+needs hold delay against the 0 ps minimum at the pin, and the enable register
+sets the input's setup. Hold delay for rst_n is therefore placed at the data
+pin of each register short of the hold margin, never on the shared stem.
+
 6.3 Scan
 --------
 
@@ -471,17 +504,26 @@ set the insertion delay and use the LVT BUFx12f, which is faster there than
 the SLVT BUFx12 for two thirds of its power. Short branches and early leaves
 are padded with single LVT BUFx2 buffers up to the slowest branch.
 
-The registers behind the stream inputs are clocked 35 ps (SS, on extracted
-parasitics, within 10 ps) before the mean of the other port registers. The
-stream budget counts from the mean register clock, and the neighbour's
-output may change right after it, so an input register clocked late needs
-hold delay on every input. Each leaf of input registers is padded by itself
-with whole LVT BUFx2 buffers, and may then take the SLVT twin of its buffer
-and one more LVT or SLVT BUFx2, so that the mean clock of its input
-registers lands 26 ps before the mean register clock on the placement
-estimate. Every port register must stay within the 50 ps that sign-off
-allows around the mean register clock, and the tree stage stops where an
-input register is more than 36 ps before it on the estimate.
+The registers behind the stream inputs are clocked ahead of the mean of the
+other port registers by the grade's input register lead (SS, on extracted
+parasitics, within 10 ps): 35 ps in the 1.0 GHz grade and 20 ps in the
+1.2 GHz grade. The stream budget counts from the mean register clock, and
+the neighbour's output may change right after it, so an input register
+clocked late needs hold delay on every input. Sign-off holds every port
+register within 5% of the period of the mean register clock, 50 ps at
+1.0 GHz and 41.7 ps at 833 ps. The input registers of one leaf spread over
+about 20 ps and extraction adds about 13 ps to the lead, so the faster grade
+takes the smaller lead. Each leaf of input registers is padded by itself with
+whole LVT BUFx2 buffers, and may then take the SLVT twin of its buffer and
+one more LVT or SLVT BUFx2, so that the mean clock of its input registers
+lands on the lead of the placement estimate (26 ps and 12 ps). The tree
+stage stops where an input register is more than 14 ps under the sign-off
+window before the mean register clock on the estimate (36 ps and 27.7 ps).
+
+A leaf that the tree builder hangs more than 60 um from its driver is moved
+to the nearest tap of its branch that drives leaves, since the leaf merge
+moves each leaf buffer to its sinks and one wire would otherwise cross the
+die.
 
 LVT is the main flavour. SLVT is used only where timing needs it (the trunk,
 the input leaves and repair), and is at most 28% of the cells.

@@ -4,12 +4,12 @@
 # ============================================================================
 
 ECO_PATCH   ?= eco/rehearsal.patch
-ECO_DIR     := build/metal_eco
+ECO_DIR     := $(GRADE_BUILD)/metal_eco
 ECO_OUT     := $(abspath $(ECO_DIR))
 ECO_SOURCE  := $(ECO_OUT)/source
 ECO_SCRIPTS := $(FLOW_PROJECT)/eco/scripts
 ECO_ENV     := $(FLOW_ENV) ECO_BUILD=$(ECO_OUT)
-ECO_SIGNOFF := signoff run signoff/kortrijk_spn_eco.toml
+ECO_SIGNOFF := signoff run signoff/$(GRADE_NAME)_eco.toml
 
 # The patch may change these, and is applied to a copy of them
 ECO_COPY := rtl tb tests model doc flow design.json
@@ -26,7 +26,7 @@ metal_eco_source = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
   ( cd $(ECO_SOURCE) && $(PYTHON) tests/eco/gen_eco_cases.py ) && \
   $(PYTHON) $(ECO_SCRIPTS)/design_json.py $(ECO_SOURCE) $(ECO_DIR)/source \
     --settings $(FLOW_SCRIPTS)/settings.tcl --kinds $(ECO_OUT)/kinds.json \
-    > $(ECO_OUT)/design.json
+    --period-ps $(CLOCK_PERIOD_PS) > $(ECO_OUT)/design.json
 
 metal_eco_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ECO_SOURCE)/flow/config.mk WORK_HOME=$(ECO_OUT)/orfs NUM_CORES=$(NUM_CORES) \
@@ -35,7 +35,8 @@ metal_eco_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   cp $(ECO_OUT)/orfs/results/asap7/kortrijk_spn/base/1_2_yosys.v $(ECO_OUT)/1_synth.v
 
 ECO_INPUTS := $(ECO_PATCH) $(wildcard rtl/*.sv) design.json $(FLOW_DIR)/config.mk \
-  model/spn_model.py tests/gen_cases.py $(ECO_SCRIPTS)/design_json.py $(FLOW_SCRIPTS)/settings.tcl
+  model/spn_model.py tests/gen_cases.py $(ECO_SCRIPTS)/design_json.py $(FLOW_SCRIPTS)/settings.tcl \
+  $(FLOW_DIR)/grades/$(GRADE).mk
 
 # ============================================================================
 # Stage
@@ -95,7 +96,7 @@ metal-eco-directed: metal-eco
 
 # Each check of the stage once on a bad input, which it must reject
 metal-eco-bad-inputs: metal-eco
-	eco/scripts/bad_inputs.sh
+	ECO_DIR=$(ECO_DIR) FLOW_BUILD=$(FLOW_BUILD) eco/scripts/bad_inputs.sh
 
 metal-eco-signoff: metal-eco
-	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/kortrijk_spn_eco
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/$(GRADE_NAME)_eco

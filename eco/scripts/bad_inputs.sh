@@ -4,14 +4,16 @@
 # Each check of the change stage once on a bad input
 # ============================================================================
 #
-# Needs make metal-eco. The bad inputs are made under build/metal_eco/bad from
+# Needs make metal-eco. The bad inputs are made under the change's folder from
 # the stage's own results, and the script fails when a check passes on one or
 # when a bad input cannot be made.
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-eco=build/metal_eco
+# The grade's folders, as make passes them
+eco=${ECO_DIR:-build/metal_eco}
+flow=${FLOW_BUILD:-build/flow}
 work=$eco/bad
 rm -rf "$work"
 mkdir -p "$work"
@@ -38,7 +40,7 @@ cannot() {
 
 for file in "$eco/cones.json" "$eco/kinds.json" "$eco/6_final.odb" "$eco/6_eco_netlist.odb" \
             "$eco/eco_nets.txt" "$eco/blocked_spares.txt" "$eco/source/design.json" \
-            build/flow/6_final.odb build/flow/6_final.v; do
+            "$flow/6_final.odb" "$flow/6_final.v"; do
   [ -s "$file" ] || { echo "eco_bad_inputs: missing $file, run make metal-eco first"; exit 1; }
 done
 
@@ -46,7 +48,7 @@ done
 # Directed test: the released netlist in place of the changed one
 # ============================================================================
 
-expect_failure directed eco/scripts/directed.sh "$eco/source" build/flow/6_final.v
+expect_failure directed eco/scripts/directed.sh "$eco/source" "$flow/6_final.v"
 
 # ============================================================================
 # Cone proof: one gate of the mapping turned into another kind
@@ -77,7 +79,7 @@ fi
 # Rewiring: no spare within a reach of 2 um
 # ============================================================================
 
-expect_failure rewire env FLOW_BUILD="$(realpath build/flow)" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
+expect_failure rewire env FLOW_BUILD="$(realpath "$flow")" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
   NUM_CORES=4 ECO_BUILD="$(realpath "$work")/rewire" ECO_CONES="$(realpath "$eco/cones.json")" ECO_REACH=2 \
   ECO_BLOCKED="$(realpath "$eco/blocked_spares.txt")" openroad -no_init -exit eco/scripts/rewire.tcl
 
@@ -117,10 +119,10 @@ if {$covered == 0} {
 }
 write_db $::env(COVER_OUT)
 TCL
-if env COVER_IN="$(realpath build/flow/6_final.odb)" COVER_OUT="$(realpath "$work")/6_final_covered.odb" \
+if env COVER_IN="$(realpath "$flow/6_final.odb")" COVER_OUT="$(realpath "$work")/6_final_covered.odb" \
      openroad -no_init -exit "$work/cover.tcl" > "$work/cover.log" 2>&1 &&
    [ -s "$work/6_final_covered.odb" ]; then
-  expect_failure access env FLOW_BUILD="$(realpath build/flow)" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
+  expect_failure access env FLOW_BUILD="$(realpath "$flow")" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
     NUM_CORES=4 ECO_FINAL_DB="$(realpath "$work")/6_final_covered.odb" \
     ECO_BLOCKED="$(realpath "$work")/blocked_spares.txt" openroad -no_init -exit eco/scripts/spare_access.tcl
   # A failure for another reason is a miss
@@ -138,7 +140,7 @@ fi
 
 if tail -n +2 "$eco/eco_nets.txt" > "$work/eco_nets_short.txt" && [ -s "$work/eco_nets_short.txt" ] &&
    cp "$eco/6_final.odb" "$work/6_final.odb"; then
-  expect_failure route env FLOW_BUILD="$(realpath build/flow)" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
+  expect_failure route env FLOW_BUILD="$(realpath "$flow")" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" \
     NUM_CORES=4 ECO_DB="$(realpath "$eco/6_eco_netlist.odb")" ECO_NETS="$(realpath "$work/eco_nets_short.txt")" \
     ECO_OUT="$(realpath "$work/6_final.odb")" ECO_CHECK_ONLY=1 openroad -no_init -exit eco/scripts/route.tcl
 else

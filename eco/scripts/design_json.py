@@ -15,6 +15,7 @@ parser.add_argument("source", help="patched copy of the project")
 parser.add_argument("prefix", help="the copy's path from the project's root")
 parser.add_argument("--settings", required=True, help="flow settings with the spare kinds")
 parser.add_argument("--kinds", required=True, help="spare kinds to write, as JSON")
+parser.add_argument("--period-ps", type=float, required=True, help="the grade's clk period")
 arguments = parser.parse_args()
 
 with open(os.path.join(arguments.source, "design.json")) as text:
@@ -33,6 +34,12 @@ design["inc"] = [moved(path) for path in design["inc"]]
 design["spec"] = moved(design["spec"])
 design["model"] = moved(design["model"])
 design["flow"]["config"] = moved(design["flow"]["config"])
+
+clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+if len(clocks) != 1:
+    sys.exit(f"clk is named {len(clocks)} times in the design description, not once")
+clocks[0]["period_ns"] = round(arguments.period_ps / 1000.0, 6)
+clocks[0]["target_ns"] = clocks[0]["period_ns"]
 json.dump(design, sys.stdout, indent=2)
 print()
 
