@@ -78,7 +78,7 @@ OWN_CHECKS := fourstate scan-shift-final fourstate-final clock-tree-check check-
 # with a sign-off run of its own
 signoff: gds views $(GRADE_DESIGN)
 	@status=0; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/$(GRADE_NAME) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(GRADE_BUILD)/signoff/$(GRADE_NAME) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k metal-eco-directed metal-eco-bad-inputs metal-eco-signoff || status=1; \
 	exit $$status
@@ -95,4 +95,4 @@ ci-grade:
 ci: function fourstate chain place early check-floorplan scan-shift ci-grade
 
 clean:
-	rm -rf build/flow build/signoff build/metal_eco
+	rm -rf $(GRADE_BUILD)/flow $(GRADE_BUILD)/signoff build/metal_eco

@@ -344,10 +344,11 @@ insertion delay T of section 2.2 as well. The budgets are listed below.
    scan_out[7:0]             shift   1,250 ps - T        -T
    ========================  ======  ==================  ==================
 
-An input must therefore arrive at the pin no later than T + 350 ps after the
-clock edge at the clk pin and must not change before T. Note that a minimum
-input delay of 0 at the clk pin would let the data reach the input registers
-about T before their clock does. Timed that way, one instance reads a hold
+The 1.2 GHz grade keeps every budget but that of rst_n in func, which is
+T + 420 ps. An input must therefore arrive at the pin no later than T + 350 ps
+after the clock edge at the clk pin and must not change before T. Note that a
+minimum input delay of 0 at the clk pin would let the data reach the input
+registers about T before their clock does. Timed that way, one instance reads a hold
 miss of -169.0 ps at FF and -270.5 ps at SS (R2 views).
 
 6.2 Integration SDC
@@ -356,16 +357,21 @@ miss of -169.0 ps at FF and -270.5 ps at SS (R2 views).
 The integration SDC, kortrijk_spn_integration.sdc in the views folder (in ps
 and fF), holds the clock, the uncertainty and derates of the block's
 sign-off, the port drivers and loads, the budgets of section 6.1 and the case
-analysis of each mode. One file serves both modes and every corner. The mode
-and corner are chosen by two Tcl variables set before the file is read.
+analysis of each mode. One file serves both grades, both modes and every
+corner, which are chosen by Tcl variables set before the file is read. The
+copy in each grade's views folder takes that grade by default, so a chip
+that reads the 1.2 GHz views sets no grade to get clk at 833 ps.
 
 .. table:: Variables of the integration SDC
 
    =========================  ===============  ==========================================
    Variable                   Values           Effect
    =========================  ===============  ==========================================
-   kortrijk_spn_mode          func (default),  func: clk at 1.0 ns and scan_en at 0.
-                              shift            shift: clk at 5.0 ns and scan_en at 1
+   kortrijk_spn_grade         1g0, 1g2         1g0: clk at 1.0 ns and rst_n at T + 500 ps
+                              (the folder's)   in func. 1g2: clk at 0.833 ns and rst_n at
+                                               T + 420 ps in func
+   kortrijk_spn_mode          func (default),  func: clk at the grade's period and scan_en
+                              shift            at 0. shift: clk at 5.0 ns and scan_en at 1
    kortrijk_spn_corner        ss (default),    Selects the insertion delay T of the
                               tt, ff           corner, from the first column of the
                                                table in section 2.2
@@ -510,13 +516,15 @@ A reset is required after shift, because shift rewrites every flip-flop.
 ========
 
 ``make views`` writes the views into build/views from the final database, and
-``make views-sdc`` adds the integration SDC. Each view carries on its first
-line the last commit of the RTL, design and flow sources and the run name
-(VIEWS_RUN). ``make views-manifest`` then writes MANIFEST.txt with the size
+``make views-sdc`` adds the integration SDC. With GRADE=1g2 the views of the
+1.2 GHz grade go to build/1g2/views and are committed in views/1g2. Each view
+carries on its first line the last commit of the RTL, design and flow sources
+and the run name (VIEWS_RUN). ``make views-manifest`` then writes MANIFEST.txt with the size
 and SHA-256 of every view, the commits of the sources and of the checkout, the
 database and the run name. It fails when an expected view is missing or empty,
-when a file that is no view stands among them, and when the insertion delays
-of the integration SDC are not those of the views. ``make views-commit``
+when a file that is no view stands among them, when the integration SDC
+takes another grade by default, and when the insertion delays of the grade
+in the integration SDC are not those of the views. ``make views-commit``
 copies the text views and the manifest into the repository's views folder,
 which the sign-off run compares with the views it has just built. The GDS,
 the netlists and the SPEF stay build products, named in the manifest. The

@@ -154,13 +154,14 @@ reset, and one whose SRAM G1 is clocked on the falling edge (four-state run
 and its SRAM clock checks); one depth bit flipped in the chain run's expected
 output (chain); a final netlist with one chain broken by a scan input tied
 low (scan shift); the placed database, which has no clock tree, and the final
-database with the input register lead held to 80 ps in place of 35 ps
-(clock tree check); a LEF with one east pin moved 36 nm (pin match); a netlist with every
-LVT cell swapped for SLVT (SLVT share); FF views, and SS views for the pair,
-whose setup and hold tables are flattened to their value at the ideal ramp
-(views check, abutment); an FF view whose clk internal power is halved (power
-and area of the views); the integration SDC with an insertion delay of 600 ps
-in place of its table's (integration timing); a GDS with one east pin 0.5 um
+database with the input register lead held to 80 ps in place of the grade's
+35 ps or 25 ps (clock tree check); a LEF with one east pin moved 36 nm (pin
+match); a netlist with every LVT cell swapped for SLVT (SLVT share); FF views,
+and SS views for the pair, whose setup and hold tables are flattened to their
+value at the ideal ramp (views check, abutment); an FF view whose clk internal
+power is halved, and the FF power figures judged at the other grade's period
+(power and area of the views); the integration SDC with an insertion delay of
+600 ps in place of its table's (integration timing); a GDS with one east pin 0.5 um
 off, and one with an M8 shape 20 nm from the east strap (seam); and a views
 folder without its abstract LEF (views manifest). The flattened views are
 rejected by the views check at FF under the 300 ps condition, and by the pair
@@ -168,7 +169,8 @@ at SS, where the release 1.1 views read the pair's scan_en setup 16.6 ps from
 flat; at FF the pair stays within 10 ps with them. The cases of the
 four-state run (out_valid), scan shift, clock tree, pin match and SLVT share
 were rejected from run R2 on (runs/r2_eco.rst), the others from the run that
-added them, and all 16 at release 1.4 (runs/release-1.4.rst), where the scan
+added them, and the 15 cases of that time at release 1.4
+(runs/release-1.4.rst, which gives 16), where the scan
 shift case first had to learn that the first flop of a chain may be a spare
 flop with a plain name. The views check's class of the scan_en to scan_out
 arcs, added after run R8s, rejected a TT late view with 20 ps added to the

@@ -3,7 +3,7 @@
 # Hand-off views of kortrijk_spn and their checks
 # ============================================================================
 
-VIEWS_DIR     ?= build/views
+VIEWS_DIR     ?= $(GRADE_BUILD)/views
 VIEWS_THREADS ?= 4
 # The hand-off views come from the final database. VIEWS_STAGE=3_place gives
 # early views of the placed database.
@@ -16,7 +16,8 @@ VIEWS_LOGS := $(VIEWS_OUT)/logs
 VIEWS_NAME := $(VIEWS_OUT)/kortrijk_spn
 
 VIEWS_ENV := env FLOW_BUILD=$(FLOW_OUT) PLATFORM_DIR=$(FLOW_PLATFORM) \
-  NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_OUT) VIEWS_STAGE=$(VIEWS_STAGE)
+  NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_OUT) VIEWS_STAGE=$(VIEWS_STAGE) \
+  GRADE=$(GRADE) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) RESET_BUDGET_PS=$(RESET_BUDGET_PS)
 
 VIEWS_SDC := $(FLOW_DIR)/constraints/views.sdc $(FLOW_DIR)/constraints/kortrijk_spn.sdc
 
@@ -24,7 +25,7 @@ VIEWS_SDC := $(FLOW_DIR)/constraints/views.sdc $(FLOW_DIR)/constraints/kortrijk_
 # view
 VIEWS_POWER_INPUTS := $(FLOW_SCRIPTS)/views_power.tcl $(FLOW_SCRIPTS)/views_power_liberty.tcl \
   $(FLOW_SCRIPTS)/views_power_annotate.tcl $(FLOW_DIR)/constraints/func.sdc \
-  scripts/workload_activity.sh scripts/cell_models.sh tb/kortrijk_spn_tb.sv \
+  scripts/workload_activity.sh scripts/grade.sh scripts/cell_models.sh tb/kortrijk_spn_tb.sv \
   tb/fakeram7_256x256.sv tb/cells/ICGx2_ASAP7_75t_L.v
 
 .PHONY: views views-source check-views check-pins check-liberty check-abutment check-integration \
@@ -47,7 +48,7 @@ views_run = mkdir -p $(VIEWS_LOGS) && \
   rm -f $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).sdc) && \
   $(VIEWS_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/views_layout.tcl \
     > $(VIEWS_LOGS)/layout.log 2>&1 || exit 1; \
-  ( scripts/workload_activity.sh $(VIEWS_NAME).v $(VIEWS_OUT)/power/kortrijk_spn_workload.saif \
+  ( $(VIEWS_ENV) scripts/workload_activity.sh $(VIEWS_NAME).v $(VIEWS_OUT)/power/kortrijk_spn_workload.saif \
       > $(VIEWS_LOGS)/workload_activity.log 2>&1 || exit 1; \
     for corner in $(VIEWS_CORNERS); do \
       $(VIEWS_ENV) VIEWS_CORNER=$$corner \
@@ -82,7 +83,8 @@ views_run = mkdir -p $(VIEWS_LOGS) && \
 # another run name writes the views again. The default run name is that of
 # the release whose views are committed.
 VIEWS_RUN          ?= release-1.4
-VIEWS_SOURCE_PATHS := rtl design.json flow tb scripts/workload_activity.sh scripts/cell_models.sh
+VIEWS_SOURCE_PATHS := rtl design.json flow tb scripts/workload_activity.sh scripts/grade.sh \
+  scripts/cell_models.sh
 VIEWS_SOURCE = $(shell git log -1 --format=%h -- $(VIEWS_SOURCE_PATHS))$(if \
   $(shell git status --porcelain -- $(VIEWS_SOURCE_PATHS)),-modified)
 VIEWS_STAMP  := $(FLOW_OUT)/views_source.txt
@@ -97,7 +99,8 @@ views: $(if $(filter 6_final,$(VIEWS_STAGE)),gds,place) views-source
 	$(call flow_stage,views,$(VIEWS_NAME).lef, \
 	  $(VIEWS_DB) $(if $(filter 6_final,$(VIEWS_STAGE)),$(FLOW_OUT)/6_final.gds $(FLOW_OUT)/4_scan_chains.txt) \
 	  $(VIEWS_STAMP) $(FLOW_SCRIPTS)/views_layout.tcl $(FLOW_SCRIPTS)/views_liberty.tcl \
-	  $(FLOW_SCRIPTS)/views_stamp.py $(FLOW_SCRIPTS)/settings.tcl $(VIEWS_SDC) $(VIEWS_POWER_INPUTS), \
+	  $(FLOW_SCRIPTS)/views_stamp.py $(FLOW_SCRIPTS)/settings.tcl $(FLOW_GRADE) $(VIEWS_SDC) \
+	  $(VIEWS_POWER_INPUTS), \
 	  $(views_run))
 
 # ============================================================================
@@ -119,7 +122,7 @@ check-pins: views
 # Two instances of the GDS abutted, the pair written for viewing
 .PHONY: check-seam
 check-seam: views
-	$(PYTHON) scripts/seam_check.py --platform $(FLOW_PLATFORM) --pair build/seam/kortrijk_spn_pair.gds \
+	$(PYTHON) scripts/seam_check.py --platform $(FLOW_PLATFORM) --pair $(GRADE_BUILD)/seam/kortrijk_spn_pair.gds \
 	  $(VIEWS_NAME).gds $(VIEWS_NAME).lef
 
 # The flat side writes the figures that the view side compares against, so
@@ -162,6 +165,7 @@ check-integration: views views-sdc
 	    $(VIEWS_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	      sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/integration_timing.tcl \
 	      > $(VIEWS_LOGS)/integration_timing_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -m1 ', integration SDC of grade ' $(VIEWS_LOGS)/integration_timing_$${corner}_$$mode.log; \
 	    grep -A3 '^Check' $(VIEWS_LOGS)/integration_timing_$${corner}_$$mode.log | sed 's/^/  /'; \
 	    tail -n 1 $(VIEWS_LOGS)/integration_timing_$${corner}_$$mode.log; \
 	  done; \
@@ -190,30 +194,42 @@ check-slvt: views
 
 .PHONY: views-sdc views-manifest views-commit
 
+# The copy applies the grade of its folder by default, so a chip that reads
+# the 1.2 GHz views' SDC gets 833 ps without setting anything
+VIEWS_GRADE_LINE := ^\(  set kortrijk_spn_grade \)[0-9a-z]*$$
+
 views-sdc: views-source
 	mkdir -p $(VIEWS_OUT)
-	cp $(FLOW_DIR)/constraints/integration.sdc $(VIEWS_NAME)_integration.sdc
+	rm -f $(VIEWS_NAME)_integration.sdc
+	sed 's/$(VIEWS_GRADE_LINE)/\1$(GRADE)/' $(FLOW_DIR)/constraints/integration.sdc \
+	  > $(VIEWS_NAME)_integration.sdc.part
+	@test "$$(grep -c '^  set kortrijk_spn_grade $(GRADE)$$' $(VIEWS_NAME)_integration.sdc.part)" = 1 || \
+	  { echo "views-sdc: no single default grade line in $(FLOW_DIR)/constraints/integration.sdc"; \
+	    rm -f $(VIEWS_NAME)_integration.sdc.part; exit 1; }
+	mv $(VIEWS_NAME)_integration.sdc.part $(VIEWS_NAME)_integration.sdc
 	$(PYTHON) $(FLOW_SCRIPTS)/views_stamp.py --commit $(VIEWS_SOURCE) --run $(VIEWS_RUN) \
 	  $(VIEWS_NAME)_integration.sdc
 
 views-manifest: views views-sdc
 	$(PYTHON) scripts/views_manifest.py $(VIEWS_OUT) --database $(VIEWS_DB) --run $(VIEWS_RUN) \
-	  --source $(VIEWS_SOURCE)
+	  --source $(VIEWS_SOURCE) --grade $(GRADE)
 
 # ============================================================================
 # Committed views
 # ============================================================================
 
-# The text views of a release are committed in views/. The GDS, the netlists
-# and the SPEF stay build products, which the manifest names with their
-# checksums. The sign-off run compares the committed LEF and Liberty files
-# with those it has just built.
-VIEWS_COMMITTED := views
+# The text views of a release are committed in the grade's folder, views/ or
+# views/1g2/. The GDS, the netlists and the SPEF stay build products, which
+# the manifest names with their checksums. The sign-off run compares the
+# committed LEF and Liberty files with those it has just built.
+VIEWS_COMMITTED := $(GRADE_VIEWS)
 VIEWS_TEXT = $(VIEWS_NAME).lef \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner)_early.lib $(VIEWS_NAME)_$(corner)_late.lib) \
   $(VIEWS_NAME)_integration.sdc $(VIEWS_NAME)_scan_chains.txt $(VIEWS_OUT)/MANIFEST.txt
 
+# Files alone are removed, because views/ holds the folder of the 1.2 GHz
+# grade
 views-commit: views-manifest
 	mkdir -p $(VIEWS_COMMITTED)
-	rm -f $(VIEWS_COMMITTED)/*
+	find $(VIEWS_COMMITTED) -mindepth 1 -maxdepth 1 ! -type d -delete
 	cp $(VIEWS_TEXT) $(VIEWS_COMMITTED)/

@@ -10,20 +10,22 @@
 # no wire to the clk pins, because OpenSTA takes an ideal clock at a macro as
 # the clock at its registers.
 #
-# The outer ports take the 350 ps budgets from the mean register clock
-# arrival, which the flat run measures and the view run reads back. The paths
-# are grouped by port class: the boundary from u_west/out_* to u_east/in_*,
-# the outer stream ports, rst_n, scan_en and the scan chain ends of both
-# instances. The view run also fails when the worst setup or hold slack of a
-# class is more than 10 ps away from the flat run's.
+# The outer ports take the 350 ps budgets, and rst_n the grade's, from the
+# mean register clock arrival, which the flat run measures and the view run
+# reads back. The paths are grouped by port class: the boundary from
+# u_west/out_* to u_east/in_*, the outer stream ports, rst_n, scan_en and the
+# scan chain ends of both instances. The view run also fails when the worst
+# setup or hold slack of a class is more than 10 ps away from the flat run's.
 
 source [file join [file dirname [info script]] .. flow scripts settings.tcl]
+source [file join [file dirname [info script]] grade.tcl]
 
-set views_dir [file normalize $::env(VIEWS_DIR)]
-set stage     $::env(VIEWS_STAGE)
-set corner    $::env(CHECK_CORNER)
-set side      $::env(CHECK_SIDE)
-set tolerance 10.0
+set views_dir    [file normalize $::env(VIEWS_DIR)]
+set stage        $::env(VIEWS_STAGE)
+set corner       $::env(CHECK_CORNER)
+set side         $::env(CHECK_SIDE)
+set tolerance    10.0
+set reset_budget [grade_figure abutted_timing RESET_BUDGET_PS]
 
 # The early view serves the early analysis and the late view the late one
 foreach analysis {early late} {
@@ -106,6 +108,7 @@ read_sdc $project_home/flow/constraints/views.sdc
 if {$side eq "model" || $stage ne "3_place"} {
   set_propagated_clock [get_clocks clk]
 }
+set period [grade_period abutted_timing]
 
 # views.sdc leaves the driving cells out, which only the views need. The
 # pair's outer inputs are driven by the block constraints' port driver, as the
@@ -127,7 +130,6 @@ if {$side eq "flat"} {
 
 # Outer port budgets from the mean register arrival
 set budget       350
-set reset_budget 500
 set data_inputs  [get_ports {in_* scan_en scan_in*}]
 set outputs      [get_ports {out_* scan_out*}]
 
@@ -178,8 +180,9 @@ if {$side eq "model"} {
   }
 }
 
-puts [format "\n%s, %s, mean register clock arrival %.1f ps\n" $corner \
+puts [format "\n%s, %s, mean register clock arrival %.1f ps" $corner \
   [expr {$side eq "flat" ? "flat netlists" : "Liberty views"}] $latency]
+puts [format "clk at %.0f ps, outer port budgets %.0f ps, rst_n %.0f ps\n" $period $budget $reset_budget]
 if {$side eq "flat"} {
   puts [format "%-11s %9s %9s  %s" Class Setup Hold "Worst setup and hold endpoints"]
 } else {

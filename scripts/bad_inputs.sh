@@ -4,23 +4,30 @@
 # Runs each own check once on a bad input, which it must reject
 # ============================================================================
 #
-# Needs the results of make signoff: the final database, the views and the
-# flat figures that check-liberty and check-abutment write. Each bad input is
-# made under build/scripts/bad_inputs from a good one, and the target fails
+# Needs the results of make signoff of the grade that GRADE names: the final
+# database, the views and the flat figures that check-liberty and
+# check-abutment write. Each bad input is made under the grade's build folder
+# (build/scripts/bad_inputs at 1.0 GHz) from a good one, and the target fails
 # when a check passes on it or when a bad input cannot be made.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/grade.sh
 
-flow=${FLOW_BUILD:-build/flow}
-views=${VIEWS_DIR:-build/views}
-work=build/scripts/bad_inputs
+flow=${FLOW_BUILD:-$grade_build/flow}
+views=${VIEWS_DIR:-$grade_build/views}
+work=$grade_build/scripts/bad_inputs
 rm -rf "$work"
 mkdir -p "$work"
 
 flow_env=(env "FLOW_BUILD=$(realpath "$flow")" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}"
-          NUM_CORES=4 "VIEWS_DIR=$(realpath "$views")" VIEWS_STAGE=6_final)
+          NUM_CORES=4 "VIEWS_DIR=$(realpath "$views")" VIEWS_STAGE=6_final
+          "GRADE=$grade" "GRADE_BUILD=$grade_build" "CLOCK_PERIOD_PS=$clock_period_ps"
+          "RESET_BUDGET_PS=$reset_budget_ps" "LEAD_TARGET=$lead_target_ps")
+echo "bad_inputs: grade $grade, clk at $clock_period_ps ps, rst_n $reset_budget_ps ps, input lead $lead_target_ps ps, $flow and $views"
 
+cases=0
+rejected=0
 missed=0
 setup_failed=0
 
@@ -29,16 +36,19 @@ expect_failure() {
   local name=$1
   shift
   local log=$work/$name.log
+  cases=$((cases + 1))
   if "$@" > "$log" 2>&1; then
     echo "bad_inputs: $name PASSED on a bad input, see $log"
     missed=1
   else
+    rejected=$((rejected + 1))
     echo "bad_inputs: $name rejected its bad input: $(grep -m1 -E 'MISS|UNKNOWN|FAIL|fail|differs|negative|above|wrong' "$log" | cut -c1-150)"
   fi
 }
 
 cannot() {
   echo "bad_inputs: cannot make the bad input of $1"
+  cases=$((cases + 1))
   setup_failed=1
 }
 
@@ -139,8 +149,8 @@ expect_failure clock_tree env CHECK_DB="$(realpath "$flow/3_place.odb")" \
   "${flow_env[@]}" openroad -no_init -exit scripts/clock_tree_check.tcl
 
 # The final database with the input register lead held to 80 ps
-expect_failure clock_tree_lead env LEAD_TARGET=80 \
-  "${flow_env[@]}" openroad -no_init -exit scripts/clock_tree_check.tcl
+expect_failure clock_tree_lead "${flow_env[@]}" LEAD_TARGET=80 \
+  openroad -no_init -exit scripts/clock_tree_check.tcl
 
 # ============================================================================
 # Pin match: one east pin 0.036 um off its west partner
@@ -230,6 +240,20 @@ else
 fi
 
 # ============================================================================
+# Power in the views: the analysis judged at the other grade's period
+# ============================================================================
+
+other_grade=$([ "$grade" = 1g0 ] && echo 1g2 || echo 1g0)
+other_period=$(awk '$1 == "CLOCK_PERIOD_PS" && $2 == ":=" { print $3 }' "flow/grades/$other_grade.mk")
+if [ -n "$other_period" ] && [ -s "$views/power/kortrijk_spn_ff.power" ]; then
+  expect_failure views_power_period env CHECK_CORNER=ff CHECK_ANALYSIS=late \
+    "${flow_env[@]}" CLOCK_PERIOD_PS="$other_period" \
+    sta -no_init -no_splash -threads 4 -exit scripts/views_power_check.tcl
+else
+  cannot views_power_period
+fi
+
+# ============================================================================
 # Integration timing: an insertion delay of 600 ps in place of the SDC's
 # ============================================================================
 
@@ -310,19 +334,22 @@ fi
 
 # The folder is a tree of links to the views. Each link is removed before a
 # file takes its place, so nothing is written through it into the views.
+# The SDC in the folder applies the grade by default, as make views-sdc
+# writes it
 no_lef=$work/views_no_lef
 cp -as "$(realpath "$views")" "$no_lef" &&
   rm -f "$no_lef/kortrijk_spn.lef" "$no_lef/MANIFEST.txt" "$no_lef/kortrijk_spn_integration.sdc" &&
-  cp flow/constraints/integration.sdc "$no_lef/kortrijk_spn_integration.sdc"
+  sed "s/^\(  set kortrijk_spn_grade \)[0-9a-z]*\$/\1$grade/" flow/constraints/integration.sdc \
+    > "$no_lef/kortrijk_spn_integration.sdc"
 if [ $? -eq 0 ]; then
   expect_failure views_manifest python3 scripts/views_manifest.py "$no_lef" \
-    --database "$flow/6_final.odb" --run bad_input --source bad_input
+    --database "$flow/6_final.odb" --run bad_input --source bad_input --grade "$grade"
 else
   cannot views_manifest
 fi
 
 if [ $missed -ne 0 ] || [ $setup_failed -ne 0 ]; then
-  echo "bad_inputs: FAIL"
+  echo "bad_inputs: FAIL, $rejected of $cases bad inputs rejected"
   exit 1
 fi
-echo "bad_inputs: PASS, every own check rejected its bad input"
+echo "bad_inputs: PASS, every own check rejected its bad input, $rejected of $cases"

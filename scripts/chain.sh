@@ -23,7 +23,8 @@ for tool in verilator flock python3; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 
-work=build/chain
+source scripts/grade.sh
+work=$grade_build/chain
 mkdir -p "$work"
 start=$(date +%s)
 

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. flow scripts settings.tcl]
 source [file join [file dirname [info script]] .. flow scripts reports.tcl]
 source [file join [file dirname [info script]] .. flow scripts clock_tree.tcl]
+source [file join [file dirname [info script]] grade.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_build/6_final.odb"}]
 
@@ -15,8 +16,9 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_bu
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 320.0}]
 set skew_limit      [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
 
-# Lead of the stream input registers on the other port registers
-set lead_target    [expr {[info exists ::env(LEAD_TARGET)] ? $::env(LEAD_TARGET) : 35.0}]
+# Lead of the stream input registers on the other port registers, which
+# make sets from the grade's LEAD_TARGET_PS
+set lead_target    [grade_figure clock_tree_check LEAD_TARGET]
 set lead_tolerance 10.0
 
 set_thread_count $thread_count
@@ -27,13 +29,14 @@ set_parasitics
 
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+set period [grade_period clock_tree_check]
 
 if {[catch {load_parasitics $database clock_tree} source]} {
   puts "FAIL  $source"
   exit 1
 }
 
-puts "Clock tree of [file tail $database] at SS, $source parasitics\n"
+puts [format "Clock tree of %s at SS, %s parasitics, clk at %.0f ps\n" [file tail $database] $source $period]
 lassign [clock_summary] insertion skew
 puts ""
 

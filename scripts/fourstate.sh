@@ -18,7 +18,8 @@ case "${1:-}" in
   -*)    fail "$usage" ;;
 esac
 
-work=build/scripts/fourstate
+source scripts/grade.sh
+work=$grade_build/scripts/fourstate
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -14,12 +14,13 @@ fail() {
 
 usage="usage: scripts/scan_shift.sh [DATABASE.odb | NETLIST.v] [CHAIN_LIST]"
 [ $# -le 2 ] || fail "$usage"
-design=${1:-build/flow/3_place.odb}
-chain_list=${2:-build/flow/scan_chains.txt}
+source scripts/grade.sh
+design=${1:-$grade_build/flow/3_place.odb}
+chain_list=${2:-$grade_build/flow/scan_chains.txt}
 [ -s "$design" ] || fail "missing $design"
 [ -s "$chain_list" ] || fail "missing $chain_list"
 
-work=build/scripts/scan_shift
+work=$grade_build/scripts/scan_shift
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -24,6 +24,7 @@
 # session runs exactly those commands.
 
 source [file join [file dirname [info script]] .. flow scripts settings.tcl]
+source [file join [file dirname [info script]] grade.tcl]
 
 set views_dir [file normalize $::env(VIEWS_DIR)]
 set stage     $::env(VIEWS_STAGE)
@@ -82,7 +83,7 @@ set outputs     [all_outputs]
 set_clock_uncertainty 0 [get_clocks clk]
 set_input_delay  0 -clock clk $data_inputs
 set_output_delay 0 -clock clk $outputs
-set period [get_property [get_clocks clk] period]
+set period [grade_period views_check]
 
 # ============================================================================
 # Procedures
@@ -345,6 +346,7 @@ set order {
 }
 
 puts "Views [dict get $liberty early] (early)\n      [dict get $liberty late] (late)"
+puts [format "Clock clk at %.0f ps" $period]
 puts "Figures in ps with the flow's derates, worst over the ports of a class, and the largest"
 puts "difference. With a driving cell, the figures count from the driver's input.\n"
 

@@ -23,6 +23,10 @@ proc fail {message} {
 if {$corner ni {ss tt ff} || $analysis ni {early late}} {
   fail "CHECK_CORNER must be ss, tt or ff and CHECK_ANALYSIS early or late"
 }
+if {![info exists ::env(CLOCK_PERIOD_PS)] || ![string is double -strict $::env(CLOCK_PERIOD_PS)]} {
+  fail "CLOCK_PERIOD_PS is not set, make passes the grade's period"
+}
+set grade_period $::env(CLOCK_PERIOD_PS)
 foreach file [list $view $figure_file $lef] {
   if {![file exists $file] || [file size $file] == 0} {
     fail "missing $file"
@@ -45,8 +49,8 @@ if {[dict get $figures corner] ne $corner} {
   fail "$figure_file holds the figures of [dict get $figures corner], not $corner"
 }
 set period [dict get $figures period_ps]
-if {abs($period - 1000.0) > 1e-3} {
-  fail "the analysis ran at $period ps, not at 1.0 GHz"
+if {abs($period - $grade_period) > 1e-3} {
+  fail "the analysis ran at $period ps, not at the grade's $grade_period ps"
 }
 
 set channel [open $lef]
@@ -117,4 +121,4 @@ puts ""
 if {[llength $misses]} {
   fail "[file tail $view]: [join $misses {, }]"
 }
-puts "views_power_check: PASS, [file tail $view] within [expr {100.0 * $tolerance}]% of the $corner analysis, area equal to the die"
+puts "views_power_check: PASS, [file tail $view] within [expr {100.0 * $tolerance}]% of the $corner analysis at [format %.0f $period] ps, area equal to the die"

@@ -14,8 +14,9 @@ fail() {
 
 usage="usage: scripts/workload_activity.sh [NETLIST [ACTIVITY.saif]]"
 [ $# -le 2 ] || fail "$usage"
-netlist=${1:-build/views/kortrijk_spn.v}
-activity=${2:-build/views/power/kortrijk_spn_workload.saif}
+source scripts/grade.sh
+netlist=${1:-$grade_build/views/kortrijk_spn.v}
+activity=${2:-$grade_build/views/power/kortrijk_spn_workload.saif}
 [ -s "$netlist" ] || fail "missing $netlist"
 case "$activity" in
   *.saif) ;;
@@ -23,7 +24,7 @@ case "$activity" in
 esac
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 
-work=build/scripts/workload_activity
+work=$grade_build/scripts/workload_activity
 rm -rf "$work"
 mkdir -p "$work" "$(dirname "$activity")"
 rm -f "$activity"
@@ -65,9 +66,14 @@ built=$(date +%s)
 # Simulation
 # ============================================================================
 
+# The bench clocks at the grade's period, so that the activity gives the
+# grade's power
+period_ns=$(awk -v period="$clock_period_ps" 'BEGIN { printf "%.6g", period / 1000 }')
+echo "workload_activity: clk at $clock_period_ps ps (+period_ns=$period_ns)"
+
 log=$work/simulation.log
 status=0
-timeout 1800 "$work/obj/workload_top" +test=workload > "$log" 2>&1 || status=$?
+timeout 1800 "$work/obj/workload_top" +test=workload +period_ns="$period_ns" > "$log" 2>&1 || status=$?
 cat "$log"
 finish=$(date +%s)
 

@@ -6,7 +6,13 @@
 set_units -time ps -capacitance fF
 
 # Set kortrijk_spn_mode (func or shift) and kortrijk_spn_corner (ss, tt or ff)
-# before this file is read. One session times one mode at one corner.
+# before this file is read. One session times one mode at one corner. The
+# grade is that of the views folder, whose copy make views-sdc writes with
+# the grade on the line below. kortrijk_spn_grade (1g0 or 1g2) set
+# beforehand replaces it.
+if {![info exists kortrijk_spn_grade]} {
+  set kortrijk_spn_grade 1g0
+}
 if {![info exists kortrijk_spn_mode]} {
   set kortrijk_spn_mode func
 }
@@ -25,18 +31,29 @@ proc kortrijk_spn_ports {pattern} {
 }
 
 # ============================================================================
-# Modes
+# Grades and modes
 # ============================================================================
 
-# mode    period  scan_en  scan budget
+# The grades differ in the functional period and the reset budget alone
+# grade  mode    period  scan_en  scan budget  reset budget
 set kortrijk_spn_modes {
-  func    {1000   0        350}
-  shift   {5000   1        1250}
+  1g0 {
+         func    {1000   0        350          500}
+         shift   {5000   1        1250         500}
+  }
+  1g2 {
+         func    {833    0        350          420}
+         shift   {5000   1        1250         500}
+  }
 }
-if {![dict exists $kortrijk_spn_modes $kortrijk_spn_mode]} {
+if {![dict exists $kortrijk_spn_modes $kortrijk_spn_grade]} {
+  error "integration.sdc: kortrijk_spn_grade is '$kortrijk_spn_grade', not 1g0 or 1g2"
+}
+set grade_modes [dict get $kortrijk_spn_modes $kortrijk_spn_grade]
+if {![dict exists $grade_modes $kortrijk_spn_mode]} {
   error "integration.sdc: kortrijk_spn_mode is '$kortrijk_spn_mode', not func or shift"
 }
-lassign [dict get $kortrijk_spn_modes $kortrijk_spn_mode] period scan_enable scan_budget
+lassign [dict get $grade_modes $kortrijk_spn_mode] period scan_enable scan_budget reset_budget
 
 # Function holds scan_en low, so every flop takes D and the clock gates follow
 # their enable. Shift holds it high, so every flop takes SI and every clock
@@ -100,20 +117,29 @@ set_load 10 $scan_outputs
 # Budgets count from the mean clock arrival at the block's registers, which
 # is the insertion delay below after the edge at the clk pin, so every delay
 # carries that insertion. A minimum input delay of 0 at the pin would read as
-# a hold miss of about the insertion delay. The insertions are those of the
-# release 1.4 views, with their netlist and SPEF, and make views-manifest
-# fails when the views give others.
+# a hold miss of about the insertion delay. The insertions of the 1.0 GHz
+# grade are those of the release 1.4 views, with their netlist and SPEF. The
+# 1.2 GHz grade has no views yet and holds the same figures until it does.
+# make views-manifest fails when a grade's views give others.
 # kortrijk_spn_insertion set beforehand replaces them.
-# corner  insertion
+# grade  corner  insertion
 set kortrijk_spn_insertions {
-  ss      273.4
-  tt      205.8
-  ff      168.1
+  1g0 {
+         ss      273.4
+         tt      205.8
+         ff      168.1
+  }
+  1g2 {
+         ss      273.4
+         tt      205.8
+         ff      168.1
+  }
 }
-if {![dict exists $kortrijk_spn_insertions $kortrijk_spn_corner]} {
+set grade_insertions [dict get $kortrijk_spn_insertions $kortrijk_spn_grade]
+if {![dict exists $grade_insertions $kortrijk_spn_corner]} {
   error "integration.sdc: kortrijk_spn_corner is '$kortrijk_spn_corner', not ss, tt or ff"
 }
-set insertion [dict get $kortrijk_spn_insertions $kortrijk_spn_corner]
+set insertion [dict get $grade_insertions $kortrijk_spn_corner]
 if {[info exists kortrijk_spn_insertion]} {
   set insertion $kortrijk_spn_insertion
 }
@@ -125,8 +151,8 @@ set_output_delay -clock clk -max [expr {350 - $insertion}] $stream_outputs
 set_output_delay -clock clk -min [expr {-$insertion}]      $stream_outputs
 
 # Reset
-set_input_delay  -clock clk -max [expr {$insertion + 500}] $reset_input
-set_input_delay  -clock clk -min $insertion                $reset_input
+set_input_delay  -clock clk -max [expr {$insertion + $reset_budget}] $reset_input
+set_input_delay  -clock clk -min $insertion                          $reset_input
 
 # Scan interface. In func the scan ports carry no data and keep the stream
 # budget, so that every path from and to them stays timed.

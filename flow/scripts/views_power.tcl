@@ -15,6 +15,11 @@ set figure_file $power_dir/${design_name}_$corner.power
 if {$corner ni {ss tt ff}} {
   error "views_power: VIEWS_CORNER must be ss, tt or ff, not '$corner'"
 }
+# The SDC reads the grade's period from the same variable
+if {![info exists ::env(CLOCK_PERIOD_PS)] || ![string is double -strict $::env(CLOCK_PERIOD_PS)]} {
+  error "views_power: CLOCK_PERIOD_PS is not set, make passes the grade's period"
+}
+set grade_period $::env(CLOCK_PERIOD_PS)
 foreach file [list $views_dir/$design_name.v $views_dir/${design_name}_$corner.spef $activity] {
   if {![file exists $file] || [file size $file] == 0} {
     error "views_power: missing $file"
@@ -44,8 +49,8 @@ read_sdc $project_home/flow/constraints/func.sdc
 set_propagated_clock [get_clocks clk]
 
 set period [get_property [get_clocks clk] period]
-if {abs($period - 1000.0) > 1e-3} {
-  error "views_power: clk has a period of $period ps, not 1000 ps"
+if {abs($period - $grade_period) > 1e-3} {
+  error "views_power: clk has a period of $period ps, not the grade's $grade_period ps"
 }
 
 # ============================================================================

@@ -169,9 +169,11 @@ runs/signoff.csv and names the run in the views, and `signoff run
 signoff/kortrijk_spn.toml --release --out build/signoff/release`, in a run of
 its own, then judges under the release bars against that record. `make
 views-commit` copies the text views into views/, which the sign-off run
-compares with those it builds. From a clean checkout, `make
-signoff` took 206 minutes at 8 threads for release 1.1, most of it in the
-detailed routes of the route stage, the ECO round and the last hold repair. At
+compares with those it builds. With `GRADE=1g2` the same targets build and
+judge the 1.2 GHz grade in build/1g2/ and commit its views in views/1g2/.
+From a clean checkout, `make signoff` took 206 minutes at 8 threads for
+release 1.1, most of it in the detailed routes of the route stage, the ECO
+round and the last hold repair. At
 release 1.4 the stages from placement to the GDS took 171 minutes, 79 of them
 in the last hold repair's two rounds, the views stage 12 minutes, and `make
 signoff` 54 minutes: the sign-off run with every own check and the
