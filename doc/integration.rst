@@ -257,8 +257,9 @@ Each Liberty view carries the block's power at its corner, so that a power
 tool that reads the views counts the macro. The cell's leakage is that of the
 standard cells and the SRAMs, and the dynamic power of the workload is an internal
 power on clk, half of one cycle's energy on each clock edge. The view
-therefore gives the workload's dynamic power at 1.0 GHz and scales it with
-the chip's clock frequency. Activity that the chip sets on the data pins does
+therefore gives the workload's dynamic power at the grade's frequency (1.0 GHz,
+or 1.2 GHz in the views of that grade) and scales it with the chip's clock
+frequency. Activity that the chip sets on the data pins does
 not change it. The cell area of every view is the die, 33,592.3 um2.
 
 The figures come from the project's own analysis (flow/scripts/views_power.tcl,
@@ -266,8 +267,10 @@ run R7v). It times the hand-off netlist with the SPEF of each corner, in func
 at 1.0 GHz, with the activity of the workload run simulated on that netlist
 (scripts/workload_activity.sh, Verilator, no cell delays), which reaches
 97.9% of the pins. Each SRAM is counted as sign-off counts it, with the power
-that its Liberty gives plus the specification's 4 mW, so the views and the
-sign-off figure of section 5.1 count the SRAMs the same way. Until release 1.2
+that its Liberty gives plus the specification's 4 mW (4.8 mW in the 1.2 GHz
+grade, scaled with the access rate), so the views and the sign-off figure of
+section 5.1 count the SRAMs the same way. The workload and the analysis of
+each grade run at its period. Until release 1.2
 the views counted the 4 mW alone, 11.9 mW less at TT than sign-off. The chip
 counts the Liberty views alone and adds nothing for the SRAMs. The figures
 are given below.

@@ -67,7 +67,8 @@ built=$(date +%s)
 # ============================================================================
 
 # The bench clocks at the grade's period, so that the activity gives the
-# grade's power
+# grade's power. The simulator's 1 ps precision rounds the half period, so
+# 833 ps runs at 834 ps and its activity per second is 0.12% low.
 period_ns=$(awk -v period="$clock_period_ps" 'BEGIN { printf "%.6g", period / 1000 }')
 echo "workload_activity: clk at $clock_period_ps ps (+period_ns=$period_ns)"
 

@@ -29,8 +29,10 @@ foreach file [list $views_dir/$design_name.v $views_dir/${design_name}_$corner.s
 file delete $figure_file
 
 # Each SRAM is counted as sign-off counts it: the power that the kit's
-# Liberty gives, plus the 4 mW of the Kortrijk-SPN specification, section 8
-set sram_power 4.0e-3
+# Liberty gives, plus the 4 mW at 1.0 GHz of the Kortrijk-SPN specification,
+# section 8, scaled with the access rate of the grade (4.80 mW at 833 ps
+# against the 4.8 mW of that grade's sign-off)
+set sram_power [expr {4.0e-3 * (1000.0 / $grade_period)}]
 
 # ============================================================================
 # Design
@@ -186,7 +188,8 @@ puts [format "Workload power at %s, clk at %.0f ps" [string toupper $corner] $pe
 puts [format "  %-34s %9.3f mW" "Internal" [dict get $figures internal_mw]]
 puts [format "  %-34s %9.3f mW" "Switching" [dict get $figures switching_mw]]
 puts [format "  %-34s %9.3f mW" "Leakage" [dict get $figures leakage_mw]]
-puts [format "  %-34s %9.3f mW" "SRAM, $sram_count added at [expr {$sram_power * 1e3}] mW" [expr {$sram_count * $sram_power * 1e3}]]
+puts [format "  %-34s %9.3f mW" "SRAM, $sram_count added at [format %.2f [expr {$sram_power * 1e3}]] mW" \
+  [expr {$sram_count * $sram_power * 1e3}]]
 puts [format "  %-34s %9.3f mW" "Dynamic" [dict get $figures dynamic_mw]]
 puts [format "  %-34s %9.3f mW" "Total" [dict get $figures total_mw]]
 puts [format "  %-34s %9.3f mW" "SRAM by the kit's Liberty, included" [dict get $figures kit_sram_mw]]
