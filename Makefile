@@ -95,4 +95,4 @@ ci-grade:
 ci: function fourstate chain place early check-floorplan scan-shift ci-grade
 
 clean:
-	rm -rf $(GRADE_BUILD)/flow $(GRADE_BUILD)/signoff build/metal_eco
+	rm -rf $(GRADE_BUILD)/flow $(GRADE_BUILD)/signoff $(ECO_DIR)
