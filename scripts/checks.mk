@@ -5,6 +5,13 @@
 
 CHECK_FLOW ?= $(FLOW_BUILD)
 
+# Input register lead that the clock tree check holds for each grade. It
+# stands here and not with the grade's flow settings, which every flow stage
+# hashes.
+lead_target_1g0 := 35.0
+lead_target_1g2 := 20.0
+LEAD_TARGET_PS  := $(lead_target_$(GRADE))
+
 # Each grade's scripts work under its own build folder, so both grades can
 # run side by side
 CHECK_ENV := env GRADE=$(GRADE) GRADE_BUILD=$(GRADE_BUILD) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \

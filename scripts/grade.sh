@@ -20,11 +20,11 @@ grade_value() {
 grade_build=${GRADE_BUILD:-$(grade_value GRADE_BUILD)}
 clock_period_ps=${CLOCK_PERIOD_PS:-$(grade_value CLOCK_PERIOD_PS)}
 reset_budget_ps=${RESET_BUDGET_PS:-$(grade_value RESET_BUDGET_PS)}
-lead_target_ps=${LEAD_TARGET_PS:-$(grade_value LEAD_TARGET_PS)}
+lead_target_ps=${LEAD_TARGET_PS:-$(awk -v name="lead_target_$grade" '$1 == name && $2 == ":=" { print $3 }' scripts/checks.mk)}
 
 for setting in grade_build clock_period_ps reset_budget_ps lead_target_ps; do
   if [ -z "${!setting}" ]; then
-    echo "grade: no ${setting^^} for grade $grade in $grade_settings"
+    echo "grade: no ${setting^^} for grade $grade in $grade_settings or scripts/checks.mk"
     exit 1
   fi
 done

@@ -8,5 +8,3 @@ GRADE_BUILD     := build
 GRADE_VIEWS     := views
 CLOCK_PERIOD_PS := 1000
 RESET_BUDGET_PS := 500
-# Input register lead for the clock tree check
-LEAD_TARGET_PS  := 35.0

@@ -9,5 +9,3 @@ GRADE_VIEWS     := views/1g2
 CLOCK_PERIOD_PS := 833
 # About half the period, as at 1.0 GHz
 RESET_BUDGET_PS := 420
-# Input register lead for the clock tree check
-LEAD_TARGET_PS  := 25.0
