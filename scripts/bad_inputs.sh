@@ -348,6 +348,57 @@ else
   cannot views_manifest
 fi
 
+# ============================================================================
+# Drop-in: one pin moved by a pin step, the SS insertion 10.5 ps off
+# ============================================================================
+
+# Each bad folder holds one bad view beside a good one, so the check can fail
+# only on the view that was changed
+drop_in_moved=$work/drop_in_pin_moved
+drop_in_late=$work/drop_in_insertion_late
+mkdir -p "$drop_in_moved" "$drop_in_late"
+
+# in_depth[1] moves north by one M4 pin step into a free slot
+cp "$views/kortrijk_spn_integration.sdc" "$drop_in_moved/" &&
+python3 - "$views/kortrijk_spn.lef" "$drop_in_moved/kortrijk_spn.lef" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+match = re.search(r"(PIN in_depth\[1\]\n(?:(?!END in_depth).)*?RECT\s+-?[\d.]+\s+)(-?[\d.]+)(\s+-?[\d.]+\s+)(-?[\d.]+)",
+                  text, re.S)
+if not match:
+    sys.exit("no RECT of in_depth[1]")
+low, high = float(match.group(2)) + 0.6, float(match.group(4)) + 0.6
+text = (text[:match.start()] + match.group(1) + f"{low:.3f}" + match.group(3) + f"{high:.3f}"
+        + text[match.end():])
+open(sys.argv[2], "w").write(text)
+EOF
+if [ $? -eq 0 ]; then
+  expect_failure drop_in_pin python3 scripts/drop_in.py "$drop_in_moved"
+else
+  cannot drop_in_pin
+fi
+
+# The SS insertion of the grade's row goes up by 10.5 ps
+cp "$views/kortrijk_spn.lef" "$drop_in_late/" &&
+python3 - "$views/kortrijk_spn_integration.sdc" "$drop_in_late/kortrijk_spn_integration.sdc" "$grade" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+table = text.find("set kortrijk_spn_insertions {")
+row = re.compile(r"^\s+" + re.escape(sys.argv[3]) + r" \{[^}]*\}", re.M).search(text, table)
+if table < 0 or not row:
+    sys.exit(f"no insertion row of grade {sys.argv[3]}")
+block, count = re.subn(r"(\bss\s+)([\d.]+)", lambda match: f"{match.group(1)}{float(match.group(2)) + 10.5:.1f}",
+                       row.group(0))
+if count != 1:
+    sys.exit(f"{count} SS entries in the insertion row, where 1 is expected")
+open(sys.argv[2], "w").write(text[:row.start()] + block + text[row.end():])
+EOF
+if [ $? -eq 0 ]; then
+  expect_failure drop_in_insertion python3 scripts/drop_in.py "$drop_in_late"
+else
+  cannot drop_in_insertion
+fi
+
 if [ $missed -ne 0 ] || [ $setup_failed -ne 0 ]; then
   echo "bad_inputs: FAIL, $rejected of $cases bad inputs rejected"
   exit 1
