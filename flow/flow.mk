@@ -29,7 +29,8 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_ORFS     := $(FLOW_OUT)/orfs
 FLOW_SYNTH    := $(FLOW_ORFS)/results/asap7/kortrijk_spn/base
 
-FLOW_GRADE  := $(FLOW_DIR)/grades/$(GRADE).mk $(FLOW_DIR)/grades/$(GRADE).tcl
+FLOW_GRADE  := $(FLOW_DIR)/grades/$(GRADE).mk $(FLOW_DIR)/grades/$(GRADE).tcl \
+               $(wildcard $(FLOW_DIR)/grades/$(GRADE).sdc)
 FLOW_COMMON := $(FLOW_SCRIPTS)/settings.tcl \
                $(FLOW_DIR)/constraints/kortrijk_spn.sdc $(FLOW_GRADE)
 

@@ -17,8 +17,8 @@ read_db $database
 set_parasitics
 
 # Sign-off's function mode: scan_en held low, the tree propagated once it is
-# built and extracted
-if {$spef ne ""} {
+# built (CHECK_TREE=1 on a database before routing)
+if {$spef ne "" || ([info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE))} {
   set ::clock_tree_built 1
 }
 read_sdc $project/flow/constraints/func.sdc

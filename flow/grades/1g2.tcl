@@ -8,3 +8,6 @@
 # the earliest input register of run A1 lay 28.5 ps ahead on the estimate,
 # and extraction adds about 13 ps, so the lead is 12 ps.
 set input_lead 12.0
+
+# The flow's constraints, with no budget on the scan ports
+set flow_sdc $project_home/flow/grades/1g2.sdc
