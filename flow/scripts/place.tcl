@@ -60,8 +60,102 @@ optimize_mirroring
 check_placement -verbose
 require_legal_macros
 
+# Repeaters on scan links go when the tree stage stitches the chains again
+# leaf by leaf and removes the buffers left driving nothing. One on a link
+# across the south band lay 67.1 um from every cluster in run G3, so they
+# are left out here, and the final database's spare report takes every cell.
+proc scan_link_repeaters {} {
+  set repeaters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set pending [list $inst]
+    set link 1
+    while {$link && [llength $pending]} {
+      set pending [lassign $pending buffer]
+      foreach iterm [$buffer getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          if {[[$load getMTerm] getName] eq "SI"} {
+            continue
+          }
+          if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+            lappend pending [$load getInst]
+          } else {
+            set link 0
+          }
+        }
+      }
+    }
+    if {$link} {
+      lappend repeaters $inst
+    }
+  }
+  return $repeaters
+}
+
+# The worst distance to a full cluster over every logic cell and register but
+# those named, as spare_reach measures it, as {distance cell}
+proc reach_without {excluded} {
+  set block [ord::get_db_block]
+  set clusters {}
+  set points {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] ||
+        [$inst getName] in $excluded} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+      if {![dict exists $clusters $cluster]} {
+        dict set clusters $cluster [list $sum $sum $difference $difference]
+      }
+      lassign [dict get $clusters $cluster] low_sum high_sum low_difference high_difference
+      dict set clusters $cluster [list \
+        [expr {min($low_sum, $sum)}] [expr {max($high_sum, $sum)}] \
+        [expr {min($low_difference, $difference)}] [expr {max($high_difference, $difference)}]]
+    } else {
+      lappend points [$inst getName] $sum $difference
+    }
+  }
+  set worst {-1 none}
+  foreach {name sum difference} $points {
+    set nearest -1
+    dict for {cluster extremes} $clusters {
+      lassign $extremes low_sum high_sum low_difference high_difference
+      set distance [expr {max($sum - $low_sum, $high_sum - $sum,
+                              $difference - $low_difference, $high_difference - $difference)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > [lindex $worst 0]} {
+      set worst [list $nearest $name]
+    }
+  }
+  return [list [expr {[lindex $worst 0] / double([$block getDefUnits])}] [lindex $worst 1]]
+}
+
 lassign [spare_reach] reach far_cell far_cluster
 puts [format "Spare reach: %.1f um, %s to cluster %s" $reach $far_cell $far_cluster]
+if {$reach > $spare_reach && [$block findInst $far_cell] in [scan_link_repeaters]} {
+  set repeaters [lmap inst [scan_link_repeaters] {$inst getName}]
+  lassign [reach_without $repeaters] reach far_cell
+  set far_cluster "any"
+  puts [format "Spare reach: %.1f um without the %d scan link repeaters, %s" \
+    $reach [llength $repeaters] $far_cell]
+}
 if {$reach > $spare_reach} {
   set far_box [[$block findInst $far_cell] getBBox]
   error [format "%s at (%.1f, %.1f) lies %.1f um from spare cluster %s, over %.1f um" \
