@@ -82,7 +82,7 @@ views_run = mkdir -p $(VIEWS_LOGS) && \
 # line. Both are an input of the stage, so a new commit of those sources or
 # another run name writes the views again. The default run name is that of
 # the release whose views are committed.
-VIEWS_RUN          ?= release-1.4
+VIEWS_RUN          ?= release-1.5
 VIEWS_SOURCE_PATHS := rtl design.json flow tb scripts/workload_activity.sh scripts/grade.sh \
   scripts/cell_models.sh
 VIEWS_SOURCE = $(shell git log -1 --format=%h -- $(VIEWS_SOURCE_PATHS))$(if \
