@@ -11,3 +11,9 @@ set input_lead 12.0
 
 # The flow's constraints, with no budget on the scan ports
 set flow_sdc $project_home/flow/grades/1g2.sdc
+
+# Without the scan_en repair, the placement's design repair builds the
+# scan_en tree with repeaters near the scan pins, one of them 31.3 um from
+# every cluster in run G3, so the cluster sites cover 18 um around them in
+# place of 20 um
+set spare_cover 18.0
