@@ -75,6 +75,7 @@ dict for {cluster members} $clusters {
     [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
 }
 set worst -1
+set beyond {}
 foreach {name x y} $points {
   set nearest -1
   dict for {cluster extreme} $extremes {
@@ -85,6 +86,9 @@ foreach {name x y} $points {
       set nearest $distance
       set nearest_cluster $cluster
     }
+  }
+  if {$nearest > $spare_reach * $dbu} {
+    lappend beyond [list [expr {$nearest / double($dbu)}] $name]
   }
   if {$nearest > $worst} {
     set worst $nearest
@@ -103,6 +107,10 @@ puts [format "Reach           %.1f um over %d registers and logic cells, the clo
   [expr {$worst / double($dbu)}] [expr {[llength $points] / 3}]]
 puts [format "Farthest cell   %s at (%.1f, %.1f), cluster %s" $worst_cell \
   [expr {[lindex $worst_place 0] / double($dbu)}] [expr {[lindex $worst_place 1] / double($dbu)}] $worst_cluster]
+puts [format "Over %.0f um      %d cells" $spare_reach [llength $beyond]]
+foreach entry [lsort -real -decreasing -index 0 $beyond] {
+  puts [format "  %6.1f um  %s" {*}$entry]
+}
 
 # Cluster centres, for the integration notes
 puts "\nCluster  Centre x  Centre y  Cells"
