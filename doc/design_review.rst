@@ -7,7 +7,8 @@ again later by a second reading of the plan. The clock tree of release 1.3 was
 reviewed the same way (R9 to R12), on the tree stage of run R6, and so were its
 input leaf setting and hold margins (R13 to R15), on the scripts of run R7, and
 the spare cells and metal-only change stage of release 1.4 (E1 to E5), on the
-plan before run R8. Each finding was worked as a concrete case. The table gives
+plan before run R8, and the two speed grades of release 1.5 (G1 to G5) on
+the plan before runs R9 and G1. Each finding was worked as a concrete case. The table gives
 each case, its severity, the fix or the reason for none, and the testbench run
 or flow run that covers it. The run names are the ``+test`` names of the
 testbench.
@@ -114,6 +115,26 @@ The findings and their fixes are listed below.
          rebuilt check compare release 1.3's views with                views-commit, then the recorded run with the change
          1.4's, and the change's record has no row until it            and the release run
          is recorded
+   G1    Every flow stage hashes the shared settings and     High      Both grades are built from the release commit, the    R9 release run, rebuilt judged,
+         SDC, and the views name the last commit under                 1.0 GHz grade from the first stage whose inputs       figures beside R8's
+         the flow, so a second grade that changes them                 changed, with its figures given beside release
+         leaves the 1.0 GHz grade's database and views                 1.4's and each difference explained
+         out of date by content
+   G2    The register paths lost 50.6 ps from placement to   High      Each path class is timed on the placed database       Placed figures of G2 and G3 by
+         sign-off in R8, so a 5% placement gate passes a               with sign-off's func constraints and held against     class, runs/release-1.5.rst
+         netlist that signs off near -19 ps at 833 ps, and             its R8 loss before the tree
+         the flow's placed WNS is a scan_en path that
+         sign-off does not time in func
+   G3    Half of 833 ps is 416.5 ps, under the 420 ps        Medium    The grade's limits set 420 ps in func and 500 ps in   sdc check of the 1.2 GHz grade
+         locked for rst_n, and the shared SDC's 500 ps                 shift, and the SDC takes the reset budget from the
+         would leave 80 ps unused                                      mode's variables
+   G4    The change configuration's nets_rerouted of 85      Medium    The bound is the rewiring step's changed nets and     Change configurations of both
+         and the hand-written pass-over file fit run R8's              the outputs of the gates it frees on each grade's     grades; the access check's bad
+         database only                                                 database, and a scripted pin access check of every    input
+                                                                       spare replaces the file
+   G5    The grades can match in outline, pins and latency   High      The drop-in check holds each grade's insertion        Drop-in check on both grades,
+         while the mean register arrival moves, so the                 within 10 ps of release 1.4's at SS, TT and FF,       and its two bad inputs
+         chip's tree would need balancing again                        with every pin, strap and the outline
    ====  ==================================================  ========  ====================================================  ==============================
 
 2. Smaller concerns

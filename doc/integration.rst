@@ -832,3 +832,59 @@ setup at SS (row_end, the divider's reinject bit and the new register), and
 the block's hold at FF stays +11.0 ps on the flow's timing. A change near a
 path of less than 5 ps of hold margin needs its own hold check, since it can
 take up to that margin where a spare pin loads a register's output.
+
+11. Speed grades
+================
+
+The block comes in two grades, built from one commit: the 1.0 GHz grade and
+the 1.2 GHz grade, whose functional clock is 833 ps. A chip that runs its
+depth processor faster swaps six instances of the 1.0 GHz grade for six of the
+1.2 GHz grade. Everything that the chip's floorplan, power grid and clock
+tree rest on is the same in both grades, so the swap changes only the clock
+period and the views that the chip reads.
+
+11.1 What stays and what differs
+--------------------------------
+
+The table lists what each grade keeps and sets.
+
+.. table:: The two grades at the chip
+
+   ==================================  ===============================  ===============================
+   Item                                1.0 GHz grade                    1.2 GHz grade
+   ==================================  ===============================  ===============================
+   Function, latency, throughput       1,559 cycles, one pixel a clock  Same
+   Outline, pins, M8 and M9 straps     259.2 x 129.6 um, 148 pairs      Same, judged by the drop-in
+                                                                        check
+   clk in func                         1,000 ps                         833 ps
+   Stream budgets                      350 ps in and out                350 ps in and out
+   rst_n budget in func, shift         500 ps, 500 ps                   420 ps, 500 ps
+   Shift clock                         200 MHz                          200 MHz
+   Input register lead (SS)            35 ps                            20 ps
+   SRAM power for IR analysis          4.0 mW each                      4.8 mW each
+   Views folder                        views/                           views/1g2/
+   Sign-off configuration              kortrijk_spn                     kortrijk_spn_1g2
+   ==================================  ===============================  ===============================
+
+The cells, their places and the routing inside the block differ between the
+grades. Both grades are built with the same flow and the same settings but
+those of the table in the specification (section 1), so each grade has its
+own netlist, SPEF, GDS and Liberty views, and the chip must read the views of
+the grade that it places.
+
+11.2 Swapping the grades
+------------------------
+
+The chip takes the GDS, the abstract LEF, the Liberty views, the netlists,
+the SPEF and the scan chain list of the grade from its views folder. The LEF
+of both grades is the same in every pin, obstruction layer and supply strap,
+so the chip's placement, routing and power grid stand. The integration SDC of
+each views folder applies its own grade by default (kortrijk_spn_grade), with
+the grade's period and reset budget and the insertions measured on that
+grade's views. The chip's clock tree balances to the mean register clock
+arrival of the block, which ``scripts/drop_in.py`` holds within 10 ps of
+release 1.4's at SS, TT and FF for each grade, so a tree balanced to one
+grade needs no change for the other. The scan chains of the two grades hold
+different numbers of flip-flops per chain, since the grades carry different
+spare clusters, so a tester program reads the chain list of the grade that
+it tests.

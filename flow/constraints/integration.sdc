@@ -118,16 +118,16 @@ set_load 10 $scan_outputs
 # is the insertion delay below after the edge at the clk pin, so every delay
 # carries that insertion. A minimum input delay of 0 at the pin would read as
 # a hold miss of about the insertion delay. The insertions of the 1.0 GHz
-# grade are those of the release 1.4 views, with their netlist and SPEF. The
-# 1.2 GHz grade has no views yet and holds the same figures until it does.
+# grade are those of its release 1.5 views (run R9), with their netlist and
+# SPEF. The 1.2 GHz grade holds release 1.4's figures until its views exist.
 # make views-manifest fails when a grade's views give others.
 # kortrijk_spn_insertion set beforehand replaces them.
 # grade  corner  insertion
 set kortrijk_spn_insertions {
   1g0 {
-         ss      273.4
-         tt      205.8
-         ff      168.1
+         ss      272.4
+         tt      204.5
+         ff      166.8
   }
   1g2 {
          ss      273.4

@@ -1,0 +1,113 @@
+===========================================
+Release 1.5
+===========================================
+
+Release 1.5 adds a 1.2 GHz grade of the block, which a chip swaps in for the
+1.0 GHz grade with no other change than its clock and its views, and builds
+both grades from one commit. The 1.0 GHz grade is run R9, built again from
+the placement's results on because the tree stage and the hold repairs
+changed. The 1.2 GHz grade took three runs, G1 to G3. The RTL, the
+floorplan, the pins and the power grid are those of release 1.4 in both.
+
+1. Grades
+=========
+
+Make's variable GRADE picks the grade (1g0, the default, or 1g2). Each grade
+has its own settings (flow/grades), build folder, views folder and sign-off
+configuration. The shared SDC takes the period and the reset budget from the
+mode's variables, and every flow stage hashes the grade's settings, so the
+1.0 GHz grade was rebuilt as well.
+
+.. table:: What the grades set
+
+   ==========================  ==============  ==============
+   Setting                     1.0 GHz grade   1.2 GHz grade
+   ==========================  ==============  ==============
+   clk in func                 1,000 ps        833 ps
+   rst_n budget, func          500 ps          420 ps
+   Input leaf lead, estimate   26 ps           12 ps
+   Scan port budget, flow      350 ps          0 ps
+   Spare cluster cover         20 um           18 um
+   ==========================  ==============  ==============
+
+2. Closing 1.2 GHz
+==================
+
+2.1 Synthesis
+-------------
+
+Synthesis with the ABC clock at 833 ps gave the same netlist as at 1,000 ps
+(27,288 cells with the SRAMs, 14,742.5 um2 as Yosys counts the SRAMs), equal
+line for line but for the source paths. The project's ABC script maps for
+delay without reading the period, so the grade starts from the 1.0 GHz
+grade's netlist and every difference below comes from the layout stages.
+
+2.2 Placement by path class
+---------------------------
+
+The flow's own placed WNS is no guide: with the stream budget on scan_en it
+is a scan_en path, which sign-off holds constant in func. Each class was
+therefore timed on the placed database with sign-off's func constraints, at
+SS with placement parasitics and an ideal clock (scripts/timing_classes.tcl),
+and held against what the same class lost from placement to the sign-off
+parasitics and tree in run R8. The early sign-off run on each placed
+database passed its constraint checks (lock, placement, exceptions,
+constrained, sdc) and does not time slack.
+
+.. table:: Worst setup slack by class at SS, ps
+
+   =========================  ========  ==========  =====  ======  ======  ======
+   Class                      R8        R8 signed   R8     G2      G3      G3
+                              placed    off         loss   placed  placed  tree
+   =========================  ========  ==========  =====  ======  ======  ======
+   Registers, weighted sum    +198.7    +148.1      50.6   +73.9   +80.5   +52.4
+   Registers, divider         +266.9    +255.1      11.8   +178.9  +136.8  +100.8
+   Registers, gathers         +260.1    +240.4      19.7   +156.5  +156.8  +153.4
+   Registers, normalize       +212.4    +204.2      8.2    +88.7   +158.6  +136.4
+   To the SRAMs               +544.2    +489.9      54.3   +432.9  +435.9  +268.4
+   From the SRAMs             +585.1    +551.3      33.8   +435.3  +418.4  +380.9
+   Stream inputs              +240.3    +229.1      11.2   +60.6   +100.7  +41.2
+   Stream outputs             +461.2    +435.7      25.5   +285.0  +290.9  +214.5
+   rst_n                      +255.1    +37.5       217.6  +176.0  +239.5  +113.0
+   =========================  ========  ==========  =====  ======  ======  ======
+
+R8's columns are at 1,000 ps, so each holds 167 ps more than the same path at
+833 ps. R8's rst_n loss is the two delay cells on its stem (section 3.2).
+Every class of G2 and G3 had at least its R8 loss at placement. The worst
+register path is the weighted sum's products (u_weighted_sum.weight to
+early_rows, 19 cells deep), as at 1.0 GHz, and the worst input path is
+in_valid to the clock gate enable and the idle counter of the front end.
+
+2.3 Runs
+--------
+
+G1 stopped in the tree stage. The tree builder hung a cluster of clk_guide
+registers at (147.6, 12.4) on a tap at (48.0, 40.8), and the leaf merge moved
+the leaf buffer to its registers, so one wire crossed 100 um (117 ps) and the
+slowest branch reached 357.5 ps, where the 1.0 GHz grade's reaches 304.4 ps.
+The tree stage now moves every leaf more than 60 um from its driver to the
+nearest tap of its branch that drives leaves, which took the slowest branch
+to 309.8 ps. The same run stopped on its input lead, with the earliest input
+register 28.5 ps before the mean register clock on the estimate, over the
+27.7 ps that 5% of 833 ps less the extraction's 14 ps leaves, so the lead
+went from 16 to 12 ps.
+
+G2 stopped at global routing::
+
+  [INFO RSZ-0094] Found 4427 endpoints with setup violations.
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (276, 177) usage=65535 limit=3300
+
+The 4,427 endpoints were scan_en paths to the clock gates and the scan
+enables, -123.6 ps after the tree with the stream budget of 350 ps on
+scan_en, paths that sign-off never times (scan_en is held at 0 in func and
+at 1 in shift). The grade's flow constraints now give the scan ports no
+budget, and scan_en stays free for the shift hold repair. The placement then
+no longer spent its timing repair on scan_en: the weighted sum gained 6.6 ps,
+the normalize path 69.9 ps and the stream inputs 40.1 ps (G3 against G2).
+
+G3 stopped twice at the end of placement on the spare reach, which is why
+the placement check now leaves out repeaters on scan links (the tree stage
+stitches the chains again and removes them) and the grade's cluster sites
+cover 18 um in place of 20 um: a repeater on a scan link lay 67.1 um from
+every cluster, and then a repeater of the scan_en tree near the scan pins
+31.3 um. With both, the reach at placement is 24.8 um over 40 clusters.
