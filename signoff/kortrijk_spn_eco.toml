@@ -105,12 +105,14 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nets whose pins the rehearsal alters: the 82 routed again
-# (build/metal_eco/eco_nets.txt) and the 3 outputs of the gates that it frees,
-# whose wires are removed with them
+# The nets whose pins the rehearsal alters on the release's database (run
+# R9): the 81 that the rewiring step routes again (build/metal_eco/eco_nets.txt)
+# and the 3 outputs of the gates that it frees, whose wires are removed with
+# them. The spares nearest a change differ between databases, so the bound
+# is taken from the rewiring step on the database that is changed.
 [[goal]]
 figure = "nets_rerouted"
-max    = 85
+max    = 84
 
 # The block keeps 10 ps of hold at FF for the chip, over every path
 [[goal]]
