@@ -56,20 +56,26 @@ constrained, sdc) and does not time slack.
 
 .. table:: Worst setup slack by class at SS, ps
 
-   =========================  ========  ==========  =====  ======  ======  ======
-   Class                      R8        R8 signed   R8     G2      G3      G3
-                              placed    off         loss   placed  placed  tree
-   =========================  ========  ==========  =====  ======  ======  ======
-   Registers, weighted sum    +198.7    +148.1      50.6   +73.9   +80.5   +52.4
-   Registers, divider         +266.9    +255.1      11.8   +178.9  +136.8  +100.8
-   Registers, gathers         +260.1    +240.4      19.7   +156.5  +156.8  +153.4
-   Registers, normalize       +212.4    +204.2      8.2    +88.7   +158.6  +136.4
-   To the SRAMs               +544.2    +489.9      54.3   +432.9  +435.9  +268.4
-   From the SRAMs             +585.1    +551.3      33.8   +435.3  +418.4  +380.9
-   Stream inputs              +240.3    +229.1      11.2   +60.6   +100.7  +41.2
-   Stream outputs             +461.2    +435.7      25.5   +285.0  +290.9  +214.5
-   rst_n                      +255.1    +37.5       217.6  +176.0  +239.5  +113.0
-   =========================  ========  ==========  =====  ======  ======  ======
+   =========================  ======  ======  =====  ======  ======  ======  ======
+   Class                      R8      R8      R8     G2      G3      G3      G3
+                              placed  signed  loss   placed  placed  tree    routed
+                                      off
+   =========================  ======  ======  =====  ======  ======  ======  ======
+   Registers, weighted sum    +198.7  +148.1  50.6   +73.9   +80.5   +52.4   +47.5
+   Registers, divider         +266.9  +255.1  11.8   +178.9  +136.8  +100.8  +97.6
+   Registers, gathers         +260.1  +240.4  19.7   +156.5  +156.8  +153.4  +148.9
+   Registers, normalize       +212.4  +204.2  8.2    +88.7   +158.6  +136.4  +140.6
+   Registers, sequencer       +323.5  +300.9  22.6   +161.3  +152.2  +128.4  +111.9
+   To the SRAMs               +544.2  +489.9  54.3   +432.9  +435.9  +268.4  +326.2
+   From the SRAMs             +585.1  +551.3  33.8   +435.3  +418.4  +380.9  +398.3
+   Stream inputs              +240.3  +229.1  11.2   +60.6   +100.7  +41.2   +113.7
+   Stream outputs             +461.2  +435.7  25.5   +285.0  +290.9  +214.5  +264.6
+   rst_n                      +255.1  +37.5   217.6  +176.0  +239.5  +113.0  +147.1
+   =========================  ======  ======  =====  ======  ======  ======  ======
+
+The routed column is the detailed route with extracted parasitics
+(5_route.odb, before the ECO round and the last hold repair), timed with
+sign-off's func constraints and the built tree.
 
 R8's columns are at 1,000 ps, so each holds 167 ps more than the same path at
 833 ps. R8's rst_n loss is the two delay cells on its stem (section 3.2).

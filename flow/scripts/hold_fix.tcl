@@ -33,6 +33,29 @@ set hold_fix_rounds 2
 open_routed 6_eco.odb $flow_build/6_eco.spef
 set route_violations [report_route_violations $report_dir/6_eco.rpt]
 
+# A net that bears a cell's name is no Verilog. The tree stage inserted the
+# reset hold cells with a net of the cell's own name, since insert_buffer
+# appends the same number to both, and Verilator stopped on the netlist of
+# run R9 (instance has the same name as variable). Such nets are renamed,
+# and the database is extracted again under the new names.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+    error "net $name, named like a cell, cannot take the name $new_name"
+  }
+  incr renamed
+}
+puts "Hold fix: $renamed nets named like a cell renamed"
+if {$renamed > 0} {
+  extract_to $flow_build/6_eco_named.spef
+}
+
 set database 6_eco.odb
 for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
   set under_target [hold_endpoints $hold_target]
@@ -55,10 +78,10 @@ if {$round > $hold_fix_rounds} {
   puts "Hold fix: $under_target endpoints under $hold_target ps after $hold_fix_rounds rounds"
 }
 if {$database eq "6_eco.odb"} {
-  puts "Hold fix: nothing to repair, 6_eco.odb is final"
-  file copy -force $flow_build/6_eco.odb $flow_build/6_final.odb
-  file copy -force $flow_build/6_eco.spef $flow_build/6_final.spef
+  puts "Hold fix: nothing to repair, 6_eco.odb is final but for the names"
+  save_stage 6_final.odb
   write_views
+  extract_to $flow_build/6_final.spef
 }
 
 # ============================================================================
