@@ -117,3 +117,44 @@ stitches the chains again and removes them) and the grade's cluster sites
 cover 18 um in place of 20 um: a repeater on a scan link lay 67.1 um from
 every cluster, and then a repeater of the scan_en tree near the scan pins
 31.3 um. With both, the reach at placement is 24.8 um over 40 clusters.
+
+3. The 1.0 GHz grade, run R9
+============================
+
+R9 ran in the working checkout at 8 threads. Synthesis, floorplan, pins,
+power grid and scan flops ran again, since their inputs now hold the grade's
+settings, and gave the same netlist as release 1.4 but for its source paths.
+The placement gave a database equal byte for byte to R8's, and ran again
+once more after the placement's spare check changed (section 2.3), with the
+same result. The tree stage, the routing, the ECO round and the last hold
+repair ran again for the two changes below.
+
+3.1 Distant leaves
+------------------
+
+The leaf move of section 2.3 took four leaves of this grade to nearer taps,
+one of clk_regs 124.7 um from its tap. The slowest branch went from 304.4 to
+308.9 ps on the estimate, the register skew from 49.6 to 41.8 ps, and the
+input leaves sit 22.5 ps before the other port registers on the estimate
+(25.9 ps in R8).
+
+3.2 Reset hold
+--------------
+
+R8's last hold repair put two delay cells (190 ps at SS) on the rst_n stem,
+ahead of both registers that rst_n reaches, and left the reset input +41.6 ps
+of setup at SS in sign-off. On R8's final database with those two cells
+removed, the reset register (u_frontend.reset, clocked after the mean
+register clock) missed hold by 30.8 ps at FF and the clock gate enable
+register (clocked before it) kept +22.2 ps. Before each hold repair the flow
+now gives each register that rst_n reaches short of the margin delay cells
+at its own data pin, so the stem stays bare. On that test database at
+833 ps, two cells at the reset register gave +36.6 ps of hold at FF and
++152.4 ps of setup at the enable register. In R9 the tree stage put one cell
+at the reset register and no later repair added one.
+
+The cell's net took the cell's own name, because insert_buffer appends the
+same number to both, and the workload simulation of the views stopped on it
+(Verilator: instance has the same name as variable). The last hold repair
+now renames such nets and extracts the database again, and ran a second time
+for it.

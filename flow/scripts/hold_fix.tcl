@@ -36,8 +36,10 @@ set route_violations [report_route_violations $report_dir/6_eco.rpt]
 # A net that bears a cell's name is no Verilog. The tree stage inserted the
 # reset hold cells with a net of the cell's own name, since insert_buffer
 # appends the same number to both, and Verilator stopped on the netlist of
-# run R9 (instance has the same name as variable). Such nets are renamed,
-# and the database is extracted again under the new names.
+# run R9 (instance has the same name as variable). Such nets are renamed. The
+# timer keeps their parasitics, and extraction waits for the end of the
+# stage, since it rewrites the wires in memory and the router then stopped on
+# a clock net (DRT-0206).
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -52,9 +54,6 @@ foreach net [$block getNets] {
   incr renamed
 }
 puts "Hold fix: $renamed nets named like a cell renamed"
-if {$renamed > 0} {
-  extract_to $flow_build/6_eco_named.spef
-}
 
 set database 6_eco.odb
 for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
