@@ -55,6 +55,15 @@ produce the figure.
    R8w   0e5696f   Views           -         -       -       -         -    30,206    4,547 um2
    R8t   6830117   Sign-off        +41.6     0       +11.0   -         0    30,206    4,547 um2
    R8q   6830117   Release run     +41.6     0       +11.0   -         0    30,206    4,547 um2
+   C6    2c26611   Clock tree      +7.6      0       +9.8    -         -    29,817    4,504 um2
+   R9    2c26611   Detailed route  +11.6     0       -14.6   0         0    29,879    4,511 um2
+   R9e   2c26611   ECO round       +30.1     0       +6.7    0         0    -         -
+   G1    2c26611   Clock tree      -31.4     -       -       -         -    28,113    4,307 um2
+   G2    2c26611   Global route    -123.6    -55942  +7.9    -         -    30,108    4,540 um2
+   G3p   cbb9794   Placement       +80.5     0       -       -         -    28,263    4,317 um2
+   G3c   cbb9794   Clock tree      +8.6      0       +9.6    -         -    30,122    4,540 um2
+   G3    cbb9794   Detailed route  +45.6     0       -2.5    0         0    30,173    4,545 um2
+   G3e   cbb9794   ECO round       +47.0     0       +8.1    0         0    -         -
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -126,6 +135,20 @@ Records:
   on the release database (E8), its directed test and its sign-off run
   (release-1.4.rst). E8's first routing left one short, and E8 is the second,
   with one spare passed over.
+- C6 to R9e: the 1.0 GHz grade of release 1.5 in the working checkout at 8
+  threads, on R8's placement, which it gave again byte for byte: the tree with
+  the distant leaf move and the reset hold at the registers, route and ECO
+  round (release-1.5.rst, section 3). The last hold repair ran three times:
+  the first (2c26611) wrote a reset hold net named like its cell, the second
+  stopped on DRT-0206 after extracting ahead of the repair, and the third is
+  R9f.
+- G1 to G3e: the 1.2 GHz grade at 6 threads, G1 at 4 threads up to
+  placement (release-1.5.rst, section 2). G1's WNS is its placement's, the
+  scan_en path, and it stopped in the tree stage on a leaf hung 100 um from
+  its tap and then on its input lead. G2's figures are its tree's, with the
+  stream budget on scan_en, and it stopped at global route with GRT-0228.
+  G3 gives the scan ports no budget in the flow, and its placement stopped
+  twice on the spare reach before it passed.
 - R8w to R8q: the views written again on R8's final database with each edge
   of the scan_en to scan_out arcs measured on its own, in the same clean
   clone with no flow stage run, the recorded sign-off run with every own
