@@ -6,7 +6,11 @@ Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
 port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. Release 1.4 is run R8, which keeps the
+below names the run that gave it. The block has two speed grades (section
+11). Release 1.5, recorded in *Release 1.5*, builds the 1.0 GHz grade again
+as run R9 and the 1.2 GHz grade as run G3, and is not signed off yet, so the
+figures below are those of release 1.4 unless they name a run of release
+1.5. Release 1.4 is run R8, which keeps the
 synthesis and floorplan of release 1.3, places spare cells after global
 placement and builds the placement and every later stage again, recorded in
 *Release 1.4* with the rehearsal of a metal-only change (run E8). Releases

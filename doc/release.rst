@@ -6,7 +6,11 @@ Kortrijk-SPN is released to the chip as one folder of views, build/views,
 written from the routed and signed-off database of the block. The text views
 of the release are also committed in the repository's views folder. The chip
 places the macro six times in an abutted row, as described in the document
-*Kortrijk-SPN integration notes*. Release 1.4 is run R8: the synthesis and
+*Kortrijk-SPN integration notes*. Release 1.5, which adds a 1.2 GHz grade
+(integration notes section 11) and builds the 1.0 GHz grade again, is
+recorded in *Release 1.5* and is not signed off yet: the 1.0 GHz grade's
+views in the views folder are those of its release 1.5 build (run R9), and
+the 1.2 GHz grade has no views yet. Release 1.4 is run R8: the synthesis and
 floorplan of release 1.3, spare cells placed after global placement, and
 every later stage built again by the flow of commit f22d467, signed off at
 commit ba7a721, its Liberty views written again from commit 0e5696f and

@@ -158,3 +158,142 @@ same number to both, and the workload simulation of the views stopped on it
 (Verilator: instance has the same name as variable). The last hold repair
 now renames such nets and extracts the database again, and ran a second time
 for it.
+
+4. Spares and their pins
+========================
+
+The spare report now counts the cells over the 30 um reach. The table gives
+the reach over registers and logic cells, the clock network aside, on the
+placed and on the final database of each grade.
+
+.. table:: Spare reach
+
+   =====================  ========  ==========================  ========================
+   Database               Clusters  Reach                       Cells over 30 um
+   =====================  ========  ==========================  ========================
+   R8, placed             32        26.1 um                     0
+   R8, final              32        34.2 um (hold2912)          17, all hold buffers of
+                                                                the last repair at the
+                                                                west edge
+   R9, placed             32        26.1 um (equal to R8's)     0
+   R9, final              32        34.2 um (hold2392)          17, as in R8
+   G3, placed             41        24.8 um without the scan    2, both repeaters on one
+                                    link repeaters, 52.9 um     scan link, which the tree
+                                    with them                   stage removes
+   =====================  ========  ==========================  ========================
+
+The spare that rehearsal E8 could not route to, spare_23_nor2_3, was traced on
+R8's databases. After routing (5_route.odb) both M2 tracks over its output pin
+were free. The ECO round's new wire of _00037_ covered the four access points
+on the lower bar of the pin, and the last hold repair routed the tie net
+spare_23_high over the upper bar, with a via to M3 whose M2 pad is the short
+that E8's router reported. Both stages remove and route every data wire
+again, and a pin with no net reserves no access point, so nothing kept them
+off. The change stage now starts with a pin access check of every spare on
+the final database (eco/scripts/spare_access.tcl), which counts the access
+points of each pin that a change would connect and drops those that another
+net's wire or via covers within the layer's spacing. It passes over the
+spares it blocks by itself, and it fails when a register or logic cell is left
+further than the stage's 60 um from a usable spare of some kind. The
+hand-written pass-over file is gone.
+
+.. table:: Spares blocked by the access check
+
+   ========================  ===========  =========================
+   Database                  Blocked      Worst reach to a usable
+                                          spare of every kind
+   ========================  ===========  =========================
+   R8, routed (5_route.odb)  8 of 768     35.2 um (OR2)
+   R8, final                 5 of 768     33.6 um (INV)
+   R9, final                 7 of 768     33.3 um (OAI21)
+   ========================  ===========  =========================
+
+On R8's final database the check lists spare_23_nor2_3, and the rewiring of
+E8 takes the same spares with the generated list as with the file. A copy of
+the final database with a wire of a new net over every M2 track of the XNOR2
+spares within 20 um of the west edge fails it (hold1824 74.5 um from the
+nearest usable XNOR2), and that case is among the change stage's bad inputs.
+The check models the router's access points approximately: it leaves out
+end-of-line and minimum-step rules and the neighbouring cells' shapes, so a
+spare that it passes can still be blocked.
+
+5. Rehearsal on the 1.0 GHz grade, E9
+=====================================
+
+The rehearsal patch of release 1.4 ran through ``make metal-eco`` on R9's
+final database. The access check blocked 7 spares, and the rewiring took
+34 gates and one flip-flop as in E8, freed 3 gates and routed 81 nets (82 in
+E8), with no routing violation after 885 s. The change configuration bounds
+``nets_rerouted`` by the 81 nets and the 3 outputs of the freed gates, 84,
+set before its judged run. The directed test fails on the released RTL and
+passes on the changed RTL and netlist, and the stage's 5 bad inputs are
+rejected.
+
+6. Sign-off of R9
+=================
+
+The views were written from R9's final database (``make views``, 822 s) and
+committed (54d8eae). The first views run stopped in the workload simulation
+on the reset hold net named like its cell (section 3.2). Its manifest then
+failed on three stale logs of an earlier folder layout in the reused build
+folder (liberty_ss.log and its TT and FF twins, which the manifest's pattern
+matched before the new logs), which were removed by hand. A clean checkout
+has none.
+
+``signoff run signoff/kortrijk_spn.toml --record -j 8`` at 54d8eae (R9s,
+18 min) gave SIGNOFF FAIL with 28 checks passed and one failed::
+
+  FAIL  clocks       8 of 10 items passed, 368 s
+          fail slew/func/TT: 65.805 ps (at most 60), u_weighted_sum.stage_beat[32]$_DFF_P_/CLK; 15 of 6250 pins over
+
+The 15 pins hang on clkbuf_leaf_11_clk_sum, a BUFx8 at (208.4, 64.8) with
+40 loads from (202, 48) to (217, 76), the same driver, place and loads as in
+R8. The same pin read 44.7 ps in R8 (50.0 ps the worst of the block) and
+65.8 ps in R9, so the leaf's routed wire, which the ECO round routes again
+with every net, is the difference. It was not fixed in this run, and it
+stands in signoff/pending.
+
+Hold at FF is +5.3 ps in sign-off, on scan_in[6] to the first flip-flop of
+chain 6 (u_weighted_sum.stage_weight[41], clocked 31 ps after the reference
+register of the port budget), where the flow's last hold repair read
++10.9 ps over every path. Sign-off passes it (limit 0 ps), but the block
+keeps +10 ps for the chip, so this is a miss of release 1.4's target. The
+flow takes the port budgets' reference in a session with the slow and the
+fast corner loaded, and sign-off at each corner alone, which was not
+examined further.
+
+.. table:: Sign-off figures of R9s against R8s
+
+   =================================  ==============  ==============
+   Figure                             R8s             R9s
+   =================================  ==============  ==============
+   Setup at SS, func                  +41.6 ps        +144.0 ps
+   Setup at SS, shift                 +3.40 ns        +3.42 ns
+   Hold at FF, func and shift         +11.0 ps        +5.3 ps
+   Port skew at SS                    46.2 ps         40.0 ps
+   Clock pin slew at TT               50.0 ps         65.8 ps
+   Clock latency at SS                279.9 ps        278.9 ps
+   Clock skew at SS                   67.9 ps         64.8 ps
+   Total power at TT                  51.51 mW        51.51 mW
+   Clock network                      4.73 mW         4.73 mW
+   Registers                          12.08 mW        12.07 mW
+   Logic                              6.78 mW         6.78 mW
+   Leakage                            0.579 mW        0.579 mW
+   IR drop                            1.09%           1.05%
+   Cells, cell area                   30,206, 4,547   30,192, 4,544
+   =================================  ==============  ==============
+
+The setup figure is now the weighted sum's products, since rst_n has
++213.9 ps. The own checks ran beside it on the same database: four-state and
+scan shift on the final netlist, the clock tree check (insertion 303.8 ps,
+skew 64.8 ps, input lead 30.0 ps against 35 +- 10 ps), the views against the
+macro (within 5.6 ps under four conditions at SS, TT and FF), the pair
+(boundary hold +141.6, +89.2 and +59.2 ps and setup +499.6, +627.9 and
++699.8 ps at SS, TT and FF flat, every class within 10 ps with the views),
+one instance with the integration SDC, the pin match, the seam, the power
+and area of the views, the SLVT share, the manifest and the drop-in check
+all passed. ``make check-bad-inputs`` rejected 17 of its 18 bad inputs: the
+drop-in check's insertion case added 10.5 ps to the grade's own SS figure,
+and R9's is 1.0 ps under release 1.4's, so the bad figure lay 9.5 ps from the
+reference and passed. The case now sets the figure 10.5 ps above release
+1.4's, whatever the grade's own.

@@ -1,18 +1,18 @@
 name,figure,value
 kortrijk_spn,bench_latency_cycles,1559
 kortrijk_spn,bench_pixels_per_kcycle,1000
-kortrijk_spn,cell_area_um2,4546.7
+kortrijk_spn,cell_area_um2,4544.02
 kortrijk_spn,core_area_um2,31390.2
 kortrijk_spn,die_area_um2,33592.3
 kortrijk_spn,excepted_endpoints,0
 kortrijk_spn,exceptions,2
-kortrijk_spn,hold_slack_ns,0.011008
+kortrijk_spn,hold_slack_ns,0.005253
 kortrijk_spn,period_ns,1
-kortrijk_spn,power_mw,51.5079
-kortrijk_spn,setup_slack_ns,0.041554
+kortrijk_spn,power_mw,51.5094
+kortrijk_spn,setup_slack_ns,0.143964
 kortrijk_spn,synth_cells,27284
 kortrijk_spn,timed_endpoints,27228
-kortrijk_spn,wire_length_um,214233
+kortrijk_spn,wire_length_um,213957
 kortrijk_spn-eco,bench_latency_cycles,1559
 kortrijk_spn-eco,bench_pixels_per_kcycle,1000
 kortrijk_spn-eco,cell_area_um2,4546.7

@@ -378,17 +378,22 @@ else
   cannot drop_in_pin
 fi
 
-# The SS insertion of the grade's row goes up by 10.5 ps
+# The SS insertion of the grade's row goes to 10.5 ps above release 1.4's,
+# the reference that the check holds it to, whatever the grade's own figure
 cp "$views/kortrijk_spn.lef" "$drop_in_late/" &&
-python3 - "$views/kortrijk_spn_integration.sdc" "$drop_in_late/kortrijk_spn_integration.sdc" "$grade" <<'EOF'
+python3 - "$views/kortrijk_spn_integration.sdc" "$drop_in_late/kortrijk_spn_integration.sdc" "$grade" \
+  tests/drop_in/release-1.4.txt <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
+reference = re.search(r"^insertion ss ([\d.]+)$", open(sys.argv[4]).read(), re.M)
+if not reference:
+    sys.exit(f"no SS insertion in {sys.argv[4]}")
+late = float(reference.group(1)) + 10.5
 table = text.find("set kortrijk_spn_insertions {")
 row = re.compile(r"^\s+" + re.escape(sys.argv[3]) + r" \{[^}]*\}", re.M).search(text, table)
 if table < 0 or not row:
     sys.exit(f"no insertion row of grade {sys.argv[3]}")
-block, count = re.subn(r"(\bss\s+)([\d.]+)", lambda match: f"{match.group(1)}{float(match.group(2)) + 10.5:.1f}",
-                       row.group(0))
+block, count = re.subn(r"(\bss\s+)([\d.]+)", lambda match: f"{match.group(1)}{late:.1f}", row.group(0))
 if count != 1:
     sys.exit(f"{count} SS entries in the insertion row, where 1 is expected")
 open(sys.argv[2], "w").write(text[:row.start()] + block + text[row.end():])

@@ -2,87 +2,116 @@
 
 Kortrijk-SPN is the depth-completion spatial propagation unit of a phone ToF and
 RGB depth processor. It runs one iteration of spatial propagation on a stream
-of depth pixels and their guidance, one pixel per clock at 1.0 GHz, and is
-hardened once as an ASAP7 macro that the chip abuts six times. Each pixel is
-refined from eight neighbours that its guidance picks from the 7 x 7 window
-around it, with a bit-exact rounded division, edge replication at the stripe
-edges and re-injection of measured depth.
+of depth pixels and their guidance, one pixel per clock, and is hardened once
+as an ASAP7 macro that the chip abuts six times. Each pixel is refined from
+eight neighbours that its guidance picks from the 7 x 7 window around it, with
+a bit-exact rounded division, edge replication at the stripe edges and
+re-injection of measured depth. The block comes in two speed grades from one
+commit, 1.0 GHz and 1.2 GHz, with the same function, latency, outline, pins,
+power grid and clock insertion, so that a chip swaps one for the other with
+its clock and its views alone.
 
-![Units and spare cells of release 1.4](runs/r8_units.png)
+![Units and spare cells of the 1.0 GHz grade, run R9](runs/r9_units.png)
 
-Release 1.4 (run R8) carries 32 clusters of spare cells, 704 LVT gates of 13
-kinds and 64 scan flip-flops with their inputs tied, placed after global
-placement where the logic is, so that a logic change found after the chip's
-base masks are made needs new metal and via masks only. Every register and
-logic cell of the placed design lies within 26.1 um of a cluster that holds
-every kind. The synthesis and floorplan of release 1.3 are kept, and the
-placement and every later stage ran again. Its whole sign-off run gives
-**SIGNOFF PASS** with 28 checks passed, in both modes at SS, TT and FF, with
-the committed views judged equal to those just built, and the run under the
-release bars, with the testbench lock compared, gives **SIGNOFF PASS** with 30
-checks (run R8q at commit 6830117, runs/release-1.4.rst).
-Every own check passes and rejects its bad input, two abutted instances read
-with the views among them, within 1.8 ps of flat timing on every port class
-once the views' scan_en to scan_out tables were measured for each edge
-(run R8t). Hold at FF is +11.0 ps, setup at SS +41.6 ps.
+The signed-off release is release 1.4 (run R8, 1.0 GHz): its whole sign-off
+run gives **SIGNOFF PASS** with 28 checks and its release run **SIGNOFF
+PASS** with 30 (run R8q at commit 6830117, runs/release-1.4.rst). Release 1.5
+is under way (runs/release-1.5.rst) and is **not signed off**:
 
-A stage, `make metal-eco`, makes a change on the released database by
-rewiring spares alone, and was rehearsed on one change (run E8): rows that
-end after 512 pixels without end-of-row, and a measured depth of 0xFFFF taken
-as none. It took 34 spare gates of six kinds and one spare flip-flop, rewired
-them with no cell added, removed or moved, routed only the 82 changed nets
-with every other wire held, and its own sign-off run gives **SIGNOFF PASS**
-with 28 checks, the frozen base layers, pins, outline and clock tree and the
-goals of the change judged (85 nets rerouted, hold at FF +11.0 ps, setup at
-SS +40.0 ps over the block). Its directed test fails on the released RTL and
-passes on the changed RTL and on the changed layout's netlist. The rehearsal
-is not
-released.
+- The 1.0 GHz grade is built again as run R9, with the tree and hold repair
+  changes that the 1.2 GHz grade needed. Its sign-off run R9s fails one
+  check: 15 clock pins of one leaf of the weighted sum reach 65.8 ps of
+  transition at TT against 60 ps, where release 1.4 had 50.0 ps. Every other
+  check of R9s passes. Its views are committed.
+- The 1.2 GHz grade meets 833 ps on the flow's timing of its third run, G3:
+  +47.5 ps between registers and every other path class with more at SS,
+  timed with sign-off's func constraints on the routed database. Its final
+  database, views and sign-off run are not done yet.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure
-of release 1.4, with the run and commit that gave it. Sign-off figures are
-from the whole `signoff` run of release 1.4 (run R8s, `make signoff
-SIGNOFF_FLAGS=--record` at commit ba7a721, runs/signoff.csv), and own-script
-figures from the own checks of the same make run. Run R8t repeated that make
-run at commit 6830117 on the views written again (R8w, sources 0e5696f), with
-every sign-off figure equal; the rows of the views and the pair name it.
+### 1.0 GHz grade
 
-| Target | Specification | Measured | Run and commit |
+The table gives each target of the specification against the figure of the
+1.0 GHz grade's release 1.5 build, run R9, beside release 1.4's (R8). Sign-off
+figures are from the whole `signoff` run R9s (`signoff run
+signoff/kortrijk_spn.toml --record` at commit 54d8eae, runs/signoff.csv), and
+own-script figures from the own checks run beside it on the same database
+(R9 checks). The rows of release 1.4 name their own runs.
+
+| Target | Specification | R9 (release 1.5 build) | R8 (release 1.4) | Run and commit |
+|---|---|---|---|---|
+| Setup at SS, 1.0 GHz | 0 ps slack | +144.0 ps (func), the weighted sum's products; rst_n +213.9 ps (class report); +3.42 ns (shift) | +41.6 ps (rst_n), +148.1 ps between registers | R9s, 54d8eae |
+| Hold at FF | 0 ps slack, +10 ps kept for the chip | **+5.3 ps** (func and shift), scan_in[6] to the first flop of chain 6; +8.6 ps at TT, +10.5 ps at SS | +11.0 ps | R9s, 54d8eae |
+| Clock pin slew at TT | at most 60 ps (sign-off) | **65.8 ps**, 15 pins of one weighted sum leaf; listed in signoff/pending | 50.0 ps | R9s, 54d8eae |
+| Slew, capacitance, fanout | Liberty limits | 0 over | 0 over | R9s, 54d8eae |
+| Throughput, latency | 1 pixel per clock, at most 1,565 cycles | 1000 pixels per 1,000 cycles, 1,559 cycles | same | R9s, 54d8eae |
+| Clock insertion and skew at SS | at most 320 ps for the block, 80 ps | 303.8 ps and 64.8 ps over every sink | 301.6 ps and 67.9 ps | own script, R9 checks |
+| Input register lead at SS | 35 ps within 10 ps, port registers within 50 ps of the mean | 30.0 ps; port skew 40.0 ps (sign-off) | 34.2 ps; 46.2 ps | own script and R9s |
+| Mean register clock arrival | within 10 ps of release 1.4's | 272.4, 204.5, 166.8 ps at SS, TT, FF (-1.0, -1.3, -1.3 ps) | 273.4, 205.8, 168.1 ps | views of R9, drop-in check |
+| Clock network power at TT | at most 7.5 mW | 4.73 mW | 4.73 mW | R9s, 54d8eae |
+| Total power at TT | (recorded) | 51.51 mW | 51.51 mW | R9s, 54d8eae |
+| Static IR drop | 2% per rail | 1.05% | 1.09% VDD, 0.96% VSS | R9s, 54d8eae |
+| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | same | R9s, 54d8eae |
+| SLVT share | at most 28% of cells | 11.8% | 11.8% | R9, flow report |
+| Spare reach | 30 um at placement | 26.1 um placed, 34.2 um final (17 hold buffers over 30 um) | 26.1 and 34.2 um | place stage and spare report |
+| Views against the macro | within 10 ps | within 5.6 ps under four conditions at SS, TT and FF | within 5.6 ps | own script, R9 checks |
+| Two abutted instances | setup and hold met, views within 10 ps of flat | met; boundary hold +141.6, +89.2, +59.2 ps flat at SS, TT, FF; every class within 10 ps with the views | met, within 1.8 ps | own script, R9 checks |
+| East and west pins, seam, drop-in | every pin; release 1.4's pins and straps | 148 pairs, seam joined; every pin, strap and the outline equal to release 1.4's | 148 pairs | own scripts, R9 checks |
+| Four-state run, scan shift | no unknown, all chains | pass on the final netlist, 8 chains | pass | own scripts, R9 checks |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | same | R9s, 54d8eae |
+| Cells | about 48,000 estimated | 27,284 after synthesis, 30,192 routed | 30,206 | R9s |
+
+### 1.2 GHz grade
+
+The 1.2 GHz grade has no final sign-off run yet. The table gives what its
+third run G3 reached, from the flow's timing and from sign-off's func
+constraints timed on its databases by scripts/timing_classes.tcl.
+
+| Target | Specification | G3 | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | 0 ps slack | +41.6 ps (func, the rst_n input), +148.1 ps between registers, +3.40 ns (shift) | R8s sign-off, ba7a721 |
-| Hold at FF | 0 ps slack | +11.0 ps (func and shift); +18.4 ps at TT, +22.5 ps at SS | R8s sign-off, ba7a721 |
-| Slew, capacitance, fanout | Liberty limits | 0 over; worst slew 246.3 ps against 320 ps at FF | R8s sign-off, ba7a721 |
-| Clock pin slew at TT | at most 60 ps (sign-off) | 50.0 ps | R8s sign-off, ba7a721 |
-| Throughput | 1 pixel per clock | 1000 pixels per 1,000 cycles | R8s sign-off, ba7a721 |
-| Latency | at most 1,565 cycles | 1,559 cycles; 9,354 through six instances | R8s sign-off, ba7a721; `make chain` in CI |
-| Clock insertion at SS | at most 350 ps (320 ps for the block) | 301.6 ps over every sink, SRAMs included | own script, R8 make run, ba7a721 |
-| Clock skew at SS | at most 80 ps | 67.9 ps over every sink; port skew 46.2 ps (sign-off, limit 50 ps) | own script, R8 make run, ba7a721; R8s sign-off, ba7a721 |
-| Input register lead at SS | 35 ps within 10 ps, port registers within 50 ps of the mean | 34.2 ps; input registers 233.7 to 254.8 ps, the earliest 46.2 ps before the mean register clock | own script, R8 make run, ba7a721; R8s sign-off, ba7a721 |
-| Clock network power at TT | at most 7.5 mW | 4.73 mW (4.27 mW at release 1.3) | R8s sign-off, ba7a721 |
-| Total power | within 1% of release 1.3's 50.91 mW, spare leakage aside | 51.51 mW, **1.2% higher**: clock network +0.45 mW, registers +0.09 mW (spare flip-flops' clock pins 0.07 mW), logic +0.05 mW; spare leakage 0.001 mW | R8s sign-off, ba7a721 |
-| Static IR drop | 2% per rail | 1.09% VDD, 0.96% VSS | R8s sign-off, ba7a721 |
-| Routing layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | R8s sign-off, ba7a721 |
-| DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | R8s sign-off, ba7a721 |
-| SLVT share | at most 28% of cells | 11.8% | own script, R8 make run, ba7a721 |
-| Spare cells | every register and logic cell within 30 um of a full cluster, about 2% of the cell area | 32 clusters, 704 gates and 64 flip-flops, 99.8 um2 (2.2%); 26.1 um at placement, 34.2 um on the final database (a hold buffer of the last repair) | place stage and own script, R8, f22d467 |
-| Liberty views against the macro | within 10 ps | setup, hold, early and late clock-to-output of every port and each edge of the scan_en to scan_out arcs within 5.6 ps at SS, TT and FF, under an ideal ramp (0.0 ps), the pair's slews and loads (0.2 ps; 1.7 ps with the views of R8s), the integration SDC's drivers and loads (1.5 ps; 2.3 ps) and 300 ps with 80 fF (5.6 ps, the scan_en to scan_out arc between its 160 and 320 ps points) | own script, R8t make run, 6830117 |
-| Two abutted instances, SS, TT and FF | setup and hold met, views within 10 ps of flat | met flat and with the views; boundary hold +155.9 ps (SS), +99.2 ps (TT) and +66.3 ps (FF) flat; every class with the views within 1.8 ps of flat, the scan_en to scan_out path the farthest (1.4, 1.6 and 1.8 ps; 10.1 and 10.7 ps at SS and TT with the views of R8s) | own script, R8t make run, 6830117 |
-| One instance with the integration SDC | setup and hold met | met in func and shift at SS, TT and FF; hold +11.0 ps at FF | own script, R8 make run, ba7a721 |
-| East and west pin match, seam | every pin | 148 pairs on the LEF; 148 pins and 12 M8 straps joined in the GDS | own script, R8 make run, ba7a721 |
-| Four-state run, scan shift | no unknown, all chains | pass on RTL and final netlist, 8 chains of 782 and 781 flip-flops | own script, R8 make run, ba7a721 |
-| Cells | about 48,000 estimated | 27,284 after synthesis, 30,206 routed, 864 of them spares and 1,581 hold buffers (1,292 at release 1.3) | S1, 77b9b17; R8, f22d467 |
-| Line and branch coverage | 90% | 100% and 100% | R8s sign-off, ba7a721 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | R8s sign-off, ba7a721 |
-| Power | (recorded) | 51.51 mW on the workload at TT; in the views 47.09, 50.90 and 58.35 mW at SS, TT and FF, SRAMs counted as in sign-off | R8s sign-off, ba7a721; views R8v, b3fa46a |
-| Views' area and power | die area, power of the own analysis within 5% | area equal to the die in every view; power within 5% of the analysis | own script, R8 make run, ba7a721 |
-| Metal-only change (rehearsal E8) | no cell added, removed or moved; rerouted nets at most the changed nets; hold at FF +10 ps and setup at SS over the block | 0 cells added, removed, resized or moved; 85 nets rerouted, the 82 routed and the 3 outputs of freed gates; hold at FF +11.0 ps, setup at SS +40.0 ps (sign-off of the change, SIGNOFF PASS) | E8, ba7a721 and d86e2de |
+| Setup at SS, 833 ps | 0 ps slack | +47.5 ps between registers (weighted sum), stream inputs +113.7 ps, rst_n +147.1 ps, SRAMs +326.2 ps, outputs +264.6 ps on the routed database; +47.0 ps on the flow's timing after the ECO round | G3 (cbb9794) |
+| Hold at FF | +10 ps | +8.1 ps on the flow's timing after the ECO round; the last hold repair had not ended at this commit | G3e |
+| Synthesis | (recorded) | the 1.0 GHz grade's netlist, 27,288 cells with the SRAMs | G1 |
+| Spare reach | 30 um at placement | 24.8 um over 41 clusters, the tree stage's scan link repeaters aside | G3p |
+| Everything else | as for the 1.0 GHz grade | not measured yet | - |
 
-The RTL is frozen at commit 77b9b17 (NEIGHBORS = 8, L = 1,559, 3,735 um2 of
-standard cells, outline 259.2 x 129.6 um).
+## Closed and open at 1.5
 
-## Closed and open at 1.4
+Closed so far at 1.5 (runs/release-1.5.rst):
+
+- Speed grades: `GRADE=1g2` builds and judges the 1.2 GHz grade in
+  build/1g2/ with its own settings (flow/grades), sign-off configuration
+  (signoff/kortrijk_spn_1g2.toml with the locked limits of its name) and
+  views folder (views/1g2/); the SDC takes the period and the reset budget
+  from the mode's variables. CI also runs the grade's bench at 833 ps, its
+  early sign-off run and its floorplan check.
+- The reset hold delay sits at the late-clocked reset register alone: setup
+  on rst_n at SS is +213.9 ps in R9 (+41.6 ps in R8).
+- A drop-in check (scripts/drop_in.py, `make check-drop-in`) holds a grade's
+  LEF pins, straps, outline and insertions to release 1.4's; it passes on R9's
+  views and rejects its two bad inputs.
+- The spare that E8 could not route to was traced to the ECO round and the
+  last hold repair, which route wires over unused pins, and a scripted pin
+  access check now passes over blocked spares in the change stage
+  (rehearsal E9 on R9: 7 blocked, 81 nets routed, directed test and the
+  stage's 5 bad inputs pass).
+- The 1.2 GHz grade meets 833 ps in setup on its routed database (G3).
+
+Open at 1.5:
+
+- Release 1.5 is not signed off. R9s fails the clock pin slew at TT (65.8 ps
+  on 15 pins against 60 ps, signoff/pending), and its hold at FF, +5.3 ps on
+  scan_in[6], is under the +10 ps that the block keeps for the chip, where
+  the flow's own timing read +10.9 ps.
+- The 1.2 GHz grade's last hold repair, views, own checks, rehearsal and
+  sign-off run, and its power against 64.9 mW, are not done yet.
+- Both grades' views and sign-off runs must be made again at one release
+  commit once the 1.2 GHz grade's insertions are in the integration SDC,
+  since the views name the last commit under the flow.
+- The placement stage measures the spare reach without the scan link
+  repeaters by a copy of the reach procedure of the flow settings, which
+  every stage hashes and which was therefore left unchanged.
 
 Closed at 1.4 (figures of R8s and E8):
 
@@ -126,7 +155,7 @@ Closed at 1.3 and earlier and standing at 1.4:
   scan chain list and a manifest (doc/release.rst, doc/integration.rst). The
   chain of six instances runs in CI.
 
-Open at 1.4:
+Open at 1.4, where release 1.5 does not say otherwise above:
 
 - The total power rose 0.60 mW (1.2%) against release 1.3, over the 1% aimed
   at: the clock network took 0.45 mW (the guidance branch's builder levels
@@ -158,7 +187,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the function checks of `signoff` (lock, design, bench, coverage,
 mutants), the four-state simulation, the chain of six instances, the flow
 through placement, the early sign-off run on the placed database, the
-floorplan check and the scan shift simulation.
+floorplan check and the scan shift simulation, and then the 1.2 GHz grade's
+bench at its period, its placement, early sign-off run and floorplan check.
 
 `make signoff` builds the flow to GDS and the hand-off views (`make views`,
 in build/views/), runs the whole `signoff` command and then every own check,
