@@ -296,4 +296,5 @@ all passed. ``make check-bad-inputs`` rejected 17 of its 18 bad inputs: the
 drop-in check's insertion case added 10.5 ps to the grade's own SS figure,
 and R9's is 1.0 ps under release 1.4's, so the bad figure lay 9.5 ps from the
 reference and passed. The case now sets the figure 10.5 ps above release
-1.4's, whatever the grade's own.
+1.4's, whatever the grade's own, and ``make check-bad-inputs`` run again on
+R9 rejected 18 of 18 (283.9 ps against 273.4 ps).
