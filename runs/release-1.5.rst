@@ -229,6 +229,14 @@ set before its judged run. The directed test fails on the released RTL and
 passes on the changed RTL and netlist, and the stage's 5 bad inputs are
 rejected.
 
+Its sign-off run (``make metal-eco-signoff SIGNOFF_FLAGS=--record`` on the
+sources of 54d8eae, 20 min) gave SIGNOFF FAIL with 27 checks passed: frozen passed on
+the base layers, pins, outline and clock tree, and every goal of the change
+but the two on hold, while the clocks check failed on R9's leaf (66.0 ps at
+TT) and hold at FF is +5.2 ps on R9's scan_in[6] path against the change's
++10 ps. Both are R9's misses, which the change does not touch, and stand in
+signoff/pending.
+
 6. Sign-off of R9
 =================
 

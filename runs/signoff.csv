@@ -15,15 +15,15 @@ kortrijk_spn,timed_endpoints,27228
 kortrijk_spn,wire_length_um,213957
 kortrijk_spn-eco,bench_latency_cycles,1559
 kortrijk_spn-eco,bench_pixels_per_kcycle,1000
-kortrijk_spn-eco,cell_area_um2,4546.7
+kortrijk_spn-eco,cell_area_um2,4544.02
 kortrijk_spn-eco,core_area_um2,31390.2
 kortrijk_spn-eco,die_area_um2,33592.3
 kortrijk_spn-eco,excepted_endpoints,0
 kortrijk_spn-eco,exceptions,2
-kortrijk_spn-eco,hold_slack_ns,0.011008
+kortrijk_spn-eco,hold_slack_ns,0.005205
 kortrijk_spn-eco,period_ns,1
-kortrijk_spn-eco,power_mw,51.5244
-kortrijk_spn-eco,setup_slack_ns,0.040025
+kortrijk_spn-eco,power_mw,51.5253
+kortrijk_spn-eco,setup_slack_ns,0.143192
 kortrijk_spn-eco,synth_cells,27582
 kortrijk_spn-eco,timed_endpoints,27230
-kortrijk_spn-eco,wire_length_um,216639
+kortrijk_spn-eco,wire_length_um,216301
