@@ -61,6 +61,7 @@ own-script figures from the own checks run beside it on the same database
 | Four-state run, scan shift | no unknown, all chains | pass on the final netlist, 8 chains | pass | own scripts, R9 checks |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | same | R9s, 54d8eae |
 | Cells | about 48,000 estimated | 27,284 after synthesis, 30,192 routed | 30,206 | R9s |
+| Metal-only change (rehearsal) | no cell added, removed or moved; rerouted nets at most the changed nets; hold at FF +10 ps | E9: frozen and the cell goals pass, 84 nets bound (81 routed, 3 freed outputs); **hold +5.2 ps** and the clock pin slew fail, both R9's (listed in signoff/pending) | E8: SIGNOFF PASS, 85 nets | E9 sign-off, 54d8eae |
 
 ### 1.2 GHz grade
 
@@ -95,7 +96,7 @@ Closed so far at 1.5 (runs/release-1.5.rst):
   last hold repair, which route wires over unused pins, and a scripted pin
   access check now passes over blocked spares in the change stage
   (rehearsal E9 on R9: 7 blocked, 81 nets routed, directed test and the
-  stage's 5 bad inputs pass).
+  stage's 5 bad inputs pass; its sign-off run fails on R9's two misses).
 - The 1.2 GHz grade meets 833 ps in setup on its routed database (G3).
 
 Open at 1.5:
