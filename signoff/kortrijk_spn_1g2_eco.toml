@@ -107,9 +107,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nets whose pins the rehearsal alters: the 82 routed again
-# (build/1g2/metal_eco/eco_nets.txt) and the 3 outputs of the gates that it frees,
-# whose wires are removed with them
+# The nets whose pins the rehearsal alters: the nets that the rewiring step
+# routes again on the grade's final database and the outputs of the gates
+# that it frees. The step has not run on the grade yet, so the bound is
+# release 1.4's until it has, before the judged run.
 [[goal]]
 figure = "nets_rerouted"
 max    = 85
