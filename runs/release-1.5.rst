@@ -116,7 +116,17 @@ the placement check now leaves out repeaters on scan links (the tree stage
 stitches the chains again and removes them) and the grade's cluster sites
 cover 18 um in place of 20 um: a repeater on a scan link lay 67.1 um from
 every cluster, and then a repeater of the scan_en tree near the scan pins
-31.3 um. With both, the reach at placement is 24.8 um over 40 clusters.
+31.3 um. With both, the reach at placement is 24.8 um over 41 clusters.
+
+G3 then ran to the GDS. Its ECO round left +47.0 ps of setup and +8.1 ps of
+hold on the flow's timing, and the last hold repair took two rounds (5 and
+then 2 endpoints under 10 ps) to +45.4 ps and +10.4 ps, with 30,479 cells
+(4,577.7 um2, SLVT 11.7%), insertion 300.0 ps and skew 63.9 ps at SS on the
+flow's estimate of the extracted tree. The mean register clock arrival,
+measured as the views measure it on the final database, is 272.9, 205.1 and
+167.2 ps at SS, TT and FF, within 0.9 ps of release 1.4's. Its views, own
+checks, rehearsal and sign-off run were not run in this release's first
+part, and its picture is runs/g3_units.png.
 
 3. The 1.0 GHz grade, run R9
 ============================

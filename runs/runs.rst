@@ -64,6 +64,7 @@ produce the figure.
    G3c   cbb9794   Clock tree      +8.6      0       +9.6    -         -    30,122    4,540 um2
    G3    cbb9794   Detailed route  +45.6     0       -2.5    0         0    30,173    4,545 um2
    G3e   cbb9794   ECO round       +47.0     0       +8.1    0         0    -         -
+   G3f   565eff9   Last hold fix   +45.4     0       +10.4   0         0    30,479    4,578 um2
    ====  ========  ==============  ========  ======  ======  ========  ===  ========  ===========
 
 The clock tree and hold figures of the same runs are given below. Insertion
@@ -142,7 +143,7 @@ Records:
   the first (2c26611) wrote a reset hold net named like its cell, the second
   stopped on DRT-0206 after extracting ahead of the repair, and the third is
   R9f.
-- G1 to G3e: the 1.2 GHz grade at 6 threads, G1 at 4 threads up to
+- G1 to G3f: the 1.2 GHz grade at 6 threads, G1 at 4 threads up to
   placement (release-1.5.rst, section 2). G1's WNS is its placement's, the
   scan_en path, and it stopped in the tree stage on a leaf hung 100 um from
   its tap and then on its input lead. G2's figures are its tree's, with the

@@ -25,8 +25,10 @@ is under way (runs/release-1.5.rst) and is **not signed off**:
   check of R9s passes. Its views are committed.
 - The 1.2 GHz grade meets 833 ps on the flow's timing of its third run, G3:
   +47.5 ps between registers and every other path class with more at SS,
-  timed with sign-off's func constraints on the routed database. Its final
-  database, views and sign-off run are not done yet.
+  timed with sign-off's func constraints on the routed database, and its
+  final database holds +45.4 ps of setup and +10.4 ps of hold on the flow's
+  timing, with its mean register clock within 0.9 ps of release 1.4's. Its
+  views and sign-off run are not done yet.
 
 ## Targets and results
 
@@ -72,7 +74,11 @@ constraints timed on its databases by scripts/timing_classes.tcl.
 | Target | Specification | G3 | Run |
 |---|---|---|---|
 | Setup at SS, 833 ps | 0 ps slack | +47.5 ps between registers (weighted sum), stream inputs +113.7 ps, rst_n +147.1 ps, SRAMs +326.2 ps, outputs +264.6 ps on the routed database; +47.0 ps on the flow's timing after the ECO round | G3 (cbb9794) |
-| Hold at FF | +10 ps | +8.1 ps on the flow's timing after the ECO round; the last hold repair had not ended at this commit | G3e |
+| Hold at FF | +10 ps | +10.4 ps on the flow's timing after the last hold repair (two rounds), +45.4 ps of setup | G3f |
+| Mean register clock arrival | within 10 ps of release 1.4's | 272.9, 205.1, 167.2 ps at SS, TT, FF (-0.5, -0.7, -0.9 ps), measured as the views do on the final database | G3f, probe |
+| Clock insertion and skew at SS | at most 320 ps, 80 ps | 300.0 ps and 63.9 ps over every sink on the flow's timing | G3f |
+| SLVT share | at most 28% | 11.7% | G3f |
+| Cells | (recorded) | 30,479 routed, 4,577.7 um2, 1,107 of them spares | G3f |
 | Synthesis | (recorded) | the 1.0 GHz grade's netlist, 27,288 cells with the SRAMs | G1 |
 | Spare reach | 30 um at placement | 24.8 um over 41 clusters, the tree stage's scan link repeaters aside | G3p |
 | Everything else | as for the 1.0 GHz grade | not measured yet | - |
