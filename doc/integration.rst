@@ -5,20 +5,16 @@ Kortrijk-SPN integration notes
 Kortrijk-SPN is hardened once and abutted six times in a row, west to east.
 Each instance takes the stream on its west edge and gives it to the next
 instance on its east edge, with no routing and no retiming between them. The
-port behaviour is given in the document *Kortrijk-SPN interface*. Every figure
-below names the run that gave it. The block has two speed grades (section
-11). Release 1.5, recorded in *Release 1.5*, builds the 1.0 GHz grade as
-run R10, which is signed off, and the 1.2 GHz grade as run G4, which is not
-(section 9). Their views stand in the views folders, and figures that name
-no run of release 1.5 are those of release 1.4. Release 1.4 is run R8, which keeps the
-synthesis and floorplan of release 1.3, places spare cells after global
-placement and builds the placement and every later stage again, recorded in
-*Release 1.4* with the rehearsal of a metal-only change (run E8). Releases
-1.3 (run R7), 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are recorded in
-*Release 1.3*, *Release 1.2*, *Release 1.1* and *Release 1.0*, and their
-layout runs in *R4: last hold repair with a margin for the reroute* and *R3:
-hold repair by cause and a shallower clock tree*. Figures marked R2 come from
-the earlier run of commit 2ee9bab and were not measured again.
+port behaviour is given in the document *Kortrijk-SPN interface*.
+
+The block has two speed grades (section 11). Release 1.5, recorded in
+*Release 1.5*, builds the 1.0 GHz grade as run R10, which is signed off, and
+the 1.2 GHz grade as run G4, which is not (section 9). Their views stand in
+views/ and views/1g2/. Every figure below is measured on those views or on
+the databases they were written from, and names its run: the sign-off runs
+R10s, R10r and G4s, the own checks of the make runs R10s and G4s (R10 and G4
+checks), and the reports and rehearsals on the same databases. A figure that
+names R10 alone is the 1.0 GHz grade's.
 
 1. Placement
 ============
@@ -116,17 +112,32 @@ the root of the tree. The sign-off run extracts its own parasitics, so its
 clock latency differs from the integration SDC's figures, to which the chip
 balances.
 
-Over every sink, SRAM clock pins included, the clock tree check of run R10
-gives an insertion at SS of 305.2 ps against the block's limit of 320 ps
-(30 ps of the specification's 350 ps are kept for the chip's own tree) and a
-skew of 64.4 ps against 80 ps. The skew is mostly the 147 stream input
-registers found behind the inputs, which the same check finds 30.4 ps ahead
-of the mean of the other port registers. They are clocked early on purpose,
-so that the neighbour's output can change right after the clock.
+Over every sink, SRAM clock pins included, the clock tree check gives the
+figures below at SS. The block's limit on insertion is 320 ps, because 30 ps
+of the specification's 350 ps are kept for the chip's own tree.
+
+.. table:: Clock tree over every sink at SS (R10 and G4 checks)
+
+   ===================================  ===========  ===========  =========
+   Figure                               1.0 GHz      1.2 GHz      Limit
+   ===================================  ===========  ===========  =========
+   Insertion                            305.2 ps     299.2 ps     320 ps
+   Skew                                 64.4 ps      64.4 ps      80 ps
+   Lead of the stream input registers   30.4 ps      17.9 ps      35 ps and
+                                                                  20 ps,
+                                                                  within
+                                                                  10 ps
+   ===================================  ===========  ===========  =========
+
+The skew is mostly the 147 stream input registers found behind the inputs,
+whose lead is taken against the mean of the other port registers. They are
+clocked early on purpose, so that the neighbour's output can change right
+after the clock.
 
 The block was timed with clk driven by a BUFx2_ASAP7_75t_L, which gives an
-edge of 13.2 ps at SS into the pin's 1.3 fF (R2). A slower edge at the pin adds
-to the insertion delay.
+edge of 13.4 ps at SS into the pin's 1.39 fF (R10 and G4 views, in an
+OpenSTA session with the integration SDC at SS). A slower edge at the pin
+adds to the insertion delay.
 
 2.3 Offset between neighbours
 -----------------------------
@@ -134,38 +145,36 @@ to the insertion delay.
 The chip must deliver clk to the six pins with matched arrival. The stream
 paths across a seam run from the output register of one instance to the input
 register of the next, so a clock offset between the two moves their slack one
-for one. The table gives the offset that the boundary paths of two abutted
-instances allow, taken from their slack with no offset. The offset is the
-arrival at the east instance's clk pin less the arrival at the west
-instance's.
+for one. The offset is the arrival at the east instance's clk pin less the
+arrival at the west instance's. The table gives the offset that the boundary
+paths of two abutted instances of each grade allow, which is their slack with
+no offset.
 
-.. table:: Allowed clock offset between neighbours, run R7
+.. table:: Allowed clock offset between neighbours (R10 and G4 checks)
 
-   ==========================  ===========  ====================================
-   Offset                      Limit        Set by
-   ==========================  ===========  ====================================
-   East instance later         +59.2 ps     Boundary hold at FF (front_guide[34]
-                                            of the east instance)
-   East instance earlier       -512.1 ps    Boundary setup at SS (gate_enable
-                                            of the east instance)
-   ==========================  ===========  ====================================
+   ======================  ===========  ===========  ==========================================
+   Offset                  1.0 GHz      1.2 GHz      Set by
+   ======================  ===========  ===========  ==========================================
+   East instance later     +60.2 ps     +62.8 ps     Boundary hold at FF (front_guide[32] of the
+                                                     east instance, front_guide[29] at 1.2 GHz)
+   East instance earlier   -497.8 ps    -374.0 ps    Boundary setup at SS (gate_enable of the
+                                                     east instance, front_guide[113] at
+                                                     1.2 GHz)
+   ======================  ===========  ===========  ==========================================
 
-The limits come from two abutted instances of release 1.3 timed flat, with the
-netlist and SPEF of each instance, at SS, TT and FF (``make check-abutment``,
-R7 make run). At TT the same run allows +89.1 ps (hold) and -644.7 ps (setup),
-inside the limits above. The limits have not been derived again from the views
-of run R10. On the R2 pair, timing it with the east clock shifted by the limits
-of that run left +0.6 ps of hold and +0.2 ps of setup, which shows that the
-slack moves one for one with the offset. That trial was not repeated on later
-views. Timed with the Liberty views of run R10 instead, every port class of the
-pair (boundary, outer stream inputs and outputs, rst_n, scan_en, scan_in and
-scan_out) reads within 10 ps of flat in setup and hold at SS, TT and FF (pair
-check, R10). The limits already hold the block's clock uncertainty (30 ps
-setup, 10 ps hold) and its 5% on-chip variation, but not the chip's own
-uncertainty or the variation on its clock wires, which the chip must subtract
-from them. A clock that runs along the row should reach the east end first,
-because a late east instance uses up hold margin and an early one only setup
-margin.
+A chip that may take either grade keeps the offset between -374.0 ps and
++60.2 ps. The limits come from two abutted instances timed flat, with the
+netlist and SPEF of each grade's views, at SS, TT and FF (``make
+check-abutment``). At TT the same runs allow +90.5 and -628.2 ps at 1.0 GHz
+and +93.3 and -499.6 ps at 1.2 GHz, inside the limits above. Timed with the
+Liberty views instead, every port class of either pair (boundary, outer
+stream inputs and outputs, rst_n, scan_en, scan_in and scan_out) reads within
+0.9 ps of flat in setup and hold at SS, TT and FF. The limits already hold the
+block's clock uncertainty (30 ps setup, 10 ps hold) and its 5% on-chip
+variation, but not the chip's own uncertainty or the variation on its clock
+wires, which the chip must subtract from them. A clock that runs along the
+row should reach the east end first, because a late east instance uses up
+hold margin and an early one only setup margin.
 
 3. Reset
 ========
@@ -226,33 +235,34 @@ cycles, so a beat leaves the chain 9,354 cycles after it enters.
 5.1 Power on the workload
 -------------------------
 
-The figures come from the power check of the release sign-off run, on the final
-netlist with its parasitics, at TT (0.70 V, 25 C) in the func mode at 1.0 GHz.
-The activity is the testbench's workload run, one random stripe of 512 x 64
-pixels over 34.3 us, during which the pipeline clock runs throughout. The
-breakdown by group is that of the power report.
+The figures come from the power check of the sign-off runs, on the final
+netlist with its parasitics, at TT (0.70 V, 25 C) in the func mode at the
+grade's clock. The activity is the testbench's workload run, one random
+stripe of 512 x 64 pixels over 34.3 us at 1.0 GHz (28.6 us at 1.2 GHz),
+during which the pipeline clock runs throughout. The breakdown by group is
+that of the power report.
 
-.. table:: Power on the workload, release 1.3 (R7r), with release 1.2
+.. table:: Power on the workload (R10r and G4s)
 
-   =====================  ============  ==============  =========  ============
-   Group                  One instance  Six instances   Share      Release 1.2
-   =====================  ============  ==============  =========  ============
-   Clock network          4.27 mW       25.6 mW         8.4%       11.21 mW
-   Registers              11.99 mW      72.0 mW         23.6%      11.85 mW
-   SRAM                   27.92 mW      167.5 mW        54.8%      27.92 mW
-   Logic                  6.73 mW       40.4 mW         13.2%      6.75 mW
-   Total                  50.91 mW      305.5 mW        100%       57.74 mW
-   =====================  ============  ==============  =========  ============
+   =============  ============  =============  ======  ============  =============
+   Group          1.0 GHz,      1.0 GHz,       Share   1.2 GHz,      1.2 GHz,
+                  one instance  six instances          one instance  six instances
+   =============  ============  =============  ======  ============  =============
+   Clock network  4.74 mW       28.4 mW        9.2%    5.84 mW       35.1 mW
+   Registers      12.07 mW      72.4 mW        23.4%   14.51 mW      87.0 mW
+   SRAM           27.93 mW      167.6 mW       54.2%   33.39 mW      200.3 mW
+   Logic          6.79 mW       40.8 mW        13.2%   8.09 mW       48.6 mW
+   Total          51.52 mW      309.1 mW       100%    61.83 mW      371.0 mW
+   =============  ============  =============  ======  ============  =============
 
-Leakage is 0.58 mW of each instance's total. The SRAM row is an estimate. The
-SRAM's Liberty gives 11.92 mW for the four SRAMs, and the sign-off
-configuration adds the specification's 4 mW for each SRAM, 16.0 mW in all. The
-activity comes from a simulation without cell delays, so glitch power is left
-out. The supply current at 0.70 V is 72.7 mA per instance and 436 mA for six.
-The clock network fell by 6.94 mW with the tree of release 1.3, and the
-total by 6.83 mW, because the registers rose by 0.14 mW with the slower
-edges at their clock pins. The logic, with 1,292 hold buffers against 1,464,
-fell by 0.02 mW.
+The share is that of the 1.0 GHz grade. Leakage is 0.58 mW of each
+instance's total in both grades. The SRAM row is an estimate. The SRAM's
+Liberty gives 11.93 mW for the four SRAMs at 1.0 GHz (14.18 mW at 1.2 GHz),
+and the sign-off configuration adds the specification's 4 mW for each SRAM,
+16.0 mW in all (4.8 mW each, 19.2 mW, at 1.2 GHz). The activity
+comes from a simulation without cell delays, so glitch power is left out.
+The supply current at 0.70 V is 73.6 mA per instance and 442 mA for six at
+1.0 GHz, and 88.3 mA and 530 mA at 1.2 GHz.
 
 5.2 Power in the Liberty views
 ------------------------------
@@ -267,39 +277,40 @@ frequency. Activity that the chip sets on the data pins does
 not change it. The cell area of every view is the die, 33,592.3 um2.
 
 The figures come from the project's own analysis (flow/scripts/views_power.tcl,
-run R7v). It times the hand-off netlist with the SPEF of each corner, in func
-at 1.0 GHz, with the activity of the workload run simulated on that netlist
-(scripts/workload_activity.sh, Verilator, no cell delays), which reaches
-97.9% of the pins. Each SRAM is counted as sign-off counts it, with the power
-that its Liberty gives plus the specification's 4 mW (4.8 mW in the 1.2 GHz
-grade, scaled with the access rate), so the views and the sign-off figure of
-section 5.1 count the SRAMs the same way. The workload and the analysis of
-each grade run at its period. Until release 1.2
-the views counted the 4 mW alone, 11.9 mW less at TT than sign-off. The chip
-counts the Liberty views alone and adds nothing for the SRAMs. The figures
-are given below.
+views of R10 and G4). It times the hand-off netlist with the SPEF of each
+corner, in func at the grade's period, with the activity of the workload run
+simulated on that netlist at the same period (scripts/workload_activity.sh,
+Verilator, no cell delays), which reaches 97.9% of the pins. Each SRAM is
+counted as sign-off counts it, with the power that its Liberty gives plus the
+specification's 4 mW (4.8 mW in the 1.2 GHz grade, scaled with the access
+rate), so the views and the sign-off figures of section 5.1 count the SRAMs
+the same way. The chip counts the Liberty views alone and adds nothing for
+the SRAMs. The figures are given below.
 
-.. table:: Power in the Liberty views, release 1.3 (R7v)
+.. table:: Power in the Liberty views (views of R10 and G4)
 
-   ======  ==========  ==========  =========  =======  ========  ================
-   Corner  Internal    Switching   Leakage    SRAMs    Total     clk energy
-                                                                 per edge
-   ======  ==========  ==========  =========  =======  ========  ================
-   SS      23.27 mW    6.35 mW     0.991 mW   16.0 mW  46.60 mW  22,806 fJ
-   TT      25.53 mW    8.20 mW     0.577 mW   16.0 mW  50.31 mW  24,866 fJ
-   FF      30.37 mW    10.64 mW    0.553 mW   16.0 mW  57.56 mW  28,502 fJ
-   ======  ==========  ==========  =========  =======  ========  ================
+   =======  ======  ========  =========  ========  ========  ========  ===========
+   Grade    Corner  Internal  Switching  Leakage   SRAMs     Total     clk energy
+                                                   added               per edge
+   =======  ======  ========  =========  ========  ========  ========  ===========
+   1.0 GHz  SS      23.62 mW  6.47 mW    1.005 mW  16.00 mW  47.10 mW  23,048 fJ
+   1.0 GHz  TT      25.97 mW  8.37 mW    0.579 mW  16.00 mW  50.91 mW  25,167 fJ
+   1.0 GHz  FF      30.97 mW  10.85 mW   0.554 mW  16.00 mW  58.37 mW  28,907 fJ
+   1.2 GHz  SS      28.42 mW  7.80 mW    1.006 mW  19.21 mW  56.43 mW  23,085 fJ
+   1.2 GHz  TT      31.25 mW  10.08 mW   0.579 mW  19.21 mW  61.12 mW  25,214 fJ
+   1.2 GHz  FF      37.27 mW  13.07 mW   0.554 mW  19.21 mW  70.10 mW  28,967 fJ
+   =======  ======  ========  =========  ========  ========  ========  ===========
 
 The first three columns hold the standard cells and the SRAMs' Liberty power
-(11.33 mW at every corner, 0.516 mW of it leakage, because the kit gives the
-SRAM one view), and the SRAM column the 4 mW added for each. ``make check-power`` (run R7r)
-reads each of the six views back in OpenSTA as one instance clocked at
-1.0 GHz, and finds its total and leakage within 0.00% of the analysis and
-its area equal to the die. The analysis leaves out the switching of the nets
-that the SRAMs drive (0.48, 0.60 and 0.72 mW at SS, TT and FF at release 1.2),
-because OpenSTA carries no activity out of a macro without a sequential
-model, and the glitch power that a simulation without cell delays cannot
-show.
+(11.33 mW at 1.0 GHz and 13.48 mW at 1.2 GHz at every corner, 0.516 mW of it
+leakage, because the kit gives the SRAM one view), and the SRAM column the
+power added for each. ``make check-power`` reads each of the six views of a
+grade back in OpenSTA as one instance clocked at the grade's period, and
+finds its total and leakage within 0.00% of the analysis and its area equal
+to the die (R10 and G4 checks). The analysis leaves out the switching of the
+nets that the SRAMs drive, because OpenSTA carries no activity out of a macro
+without a sequential model, and the glitch power that a simulation without
+cell delays cannot show.
 
 5.3 Static IR drop
 ------------------
@@ -307,23 +318,26 @@ show.
 The specification allows a static drop of 2% on each rail at the workload's
 power (*Kortrijk-SPN specification*, section 8), which is taken here as the
 whole drop from the bumps to the cells. The block's own share was measured
-with ideal supplies on its 12 M9 pin straps per rail. The shares are given
-below.
+by the sign-off runs with ideal supplies on its 12 M9 pin straps per rail.
+The shares are given below.
 
-.. table:: IR drop budget per rail, at 0.70 V
+.. table:: IR drop budget per rail, at 0.70 V (R10r and G4s)
 
-   ===============================================  ========  =======
-   Share                                            Percent   mV
-   ===============================================  ========  =======
-   Total, specification                             2.00%     14.0
-   Block, M9 pins to cells, VDD (VSS 0.92%), R7r    1.05%     7.36
-   Chip, bumps to the M9 pins of every instance     0.95%     6.6
-   ===============================================  ========  =======
+   ============================================  =================  =================
+   Share                                         1.0 GHz            1.2 GHz
+   ============================================  =================  =================
+   Total, specification, each rail               2.00%, 14.0 mV     2.00%, 14.0 mV
+   Block, M9 pins to cells, VDD                  1.05%, 7.33 mV     1.31%, 9.20 mV
+   Block, M9 pins to cells, VSS                  0.99%, 6.94 mV     1.38%, 9.69 mV
+   Chip, bumps to the M9 pins, VDD               0.95%, 6.67 mV     0.69%, 4.80 mV
+   Chip, bumps to the M9 pins, VSS               1.01%, 7.06 mV     0.62%, 4.31 mV
+   ============================================  =================  =================
 
 The chip's grid must therefore hold its drop to the M9 pins of each instance
-to 6.6 mV per rail while all six draw their workload current (5.0 mV at
-release 1.2, whose clock drew more). The analysis is
-static only.
+to 6.67 mV on VDD and 7.06 mV on VSS while six instances of the 1.0 GHz grade
+draw their workload current, and to 4.80 and 4.31 mV with the 1.2 GHz grade.
+A chip that may take either grade designs to the second pair. The analysis
+is static only.
 
 6. Timing at the boundary
 =========================
@@ -356,8 +370,8 @@ The 1.2 GHz grade keeps every budget but that of rst_n in func, which is
 T + 420 ps. An input must therefore arrive at the pin no later than T + 350 ps
 after the clock edge at the clk pin and must not change before T. Note that a
 minimum input delay of 0 at the clk pin would let the data reach the input
-registers about T before their clock does. Timed that way, one instance reads a hold
-miss of -169.0 ps at FF and -270.5 ps at SS (R2 views).
+registers about T before their clock does, and one instance timed that way
+reads hold misses at its inputs.
 
 6.2 Integration SDC
 -------------------
@@ -399,32 +413,32 @@ read as it is at the chip's top level.
 
 ``make check-integration``, an own check of ``make signoff``, times one
 instance in OpenSTA with the file, the netlist and the SPEF of the views, and
-fails on a negative setup or hold slack. On the views of run R10 it found no
-negative slack at SS, TT or FF in either mode, so the block meets every budget
-of the file. The slack figures of that check are not in the run records of R10.
-The table gives those of the R7 make run, on the views of release 1.3, whose
-worst hold path at FF was that of its sign-off run (+10.9 ps, a shift path
-from the line buffer into the window, hold_depth[54] to window[326]). On the
-R2 views, port paths read up to 29.4 ps away from the flow's own constraints,
-which count the budgets from the derated clock at one register near the mean
-arrival rather than from the mean itself. That comparison was not repeated.
+fails on a negative setup or hold slack. On the views of R10 and G4 it found
+no negative slack at SS, TT or FF in either mode, so the block meets every
+budget of the file. The worst slack is given below.
 
-.. table:: One instance timed with the integration SDC, release 1.3 (R7 make run)
+.. table:: One instance timed with the integration SDC (R10 and G4 checks)
 
-   ======  ==========  =========  ==========  =========
-   Corner  func setup  func hold  shift       shift
-                                  setup       hold
-   ======  ==========  =========  ==========  =========
-   SS      +163.1 ps   +21.0 ps   +3,470 ps   +36.4 ps
-   TT      +264.8 ps   +17.0 ps   +3,539 ps   +21.5 ps
-   FF      +322.7 ps   +10.9 ps   +3,576 ps   +11.9 ps
-   ======  ==========  =========  ==========  =========
+   =======  ======  ==========  =========  ===========  =========
+   Grade    Corner  func setup  func hold  shift        shift
+                                           setup        hold
+   =======  ======  ==========  =========  ===========  =========
+   1.0 GHz  SS      +145.1 ps   +12.1 ps   +4,214.8 ps  +36.0 ps
+   1.0 GHz  TT      +301.3 ps   +12.9 ps   +4,301.3 ps  +19.3 ps
+   1.0 GHz  FF      +345.9 ps   +11.0 ps   +4,345.9 ps  +11.6 ps
+   1.2 GHz  SS      +44.0 ps    +25.5 ps   +3,504.6 ps  +34.8 ps
+   1.2 GHz  TT      +215.7 ps   +18.9 ps   +3,563.8 ps  +19.3 ps
+   1.2 GHz  FF      +261.4 ps   +7.1 ps    +3,598.0 ps  +11.8 ps
+   =======  ======  ==========  =========  ===========  =========
 
-In shift, OpenSTA reported 12,420 unconstrained endpoints with this file on
-the R2 views, as with the flow's shift constraints, because scan_en at 1 disables the checks
-at the D pins of the scan flip-flops. The file loads without a warning
-against the netlist at every corner in both modes (logs of runs R4r, R5r, R6 and R7); it
-loaded without one against the SS Liberty view of R2.
+The worst hold paths at FF in func are those of the sign-off runs: a guidance
+delay stage register (stage_guide[0][2295], +11.0 ps) at 1.0 GHz and a data
+input of SRAM G0 (wd_in[237], +7.1 ps) at 1.2 GHz, under the +10 ps that the
+block keeps for the chip (section 9). In shift the file sets scan_en to 1,
+which disables the checks at the D pins of the scan flip-flops, so only the
+scan paths are timed there. The file loads against the netlist at every
+corner in both modes with no warning in the check's logs, in which only the
+kit's Liberty messages 1212 and 1140 are suppressed.
 
 6.3 Liberty views at the boundary
 ---------------------------------
@@ -446,8 +460,9 @@ clk (or scan_en) and the load on the pin. The index points are given below.
    ==================================  ======================================================
 
 The transitions reach from an ideal ramp past the fastest abutted output
-(3.9 ps at FF) to the kit's 320 ps limit. The loads cover the pair's partner
-nets (0.58 to 11.5 fF) and the integration SDC's 5 fF and 10 fF. The timing
+(4.0 ps at FF) to the kit's 320 ps limit. The loads cover the pair's partner
+nets (0.57 to 5.79 fF at 1.0 GHz, 0.57 to 6.34 fF at 1.2 GHz) and the
+integration SDC's 5 fF and 10 fF (R10 and G4 checks). The timing
 model's own tables started at 1.44 fF, above the pair's lightest partner
 nets, so the tables gained a point at 0 fF. Each output table holds the
 output's own wire inside the macro, so the output pins carry no capacitance
@@ -462,40 +477,29 @@ a Liberty view cannot express, so the chip adds the insertion delay itself as
 the integration SDC does.
 
 The views are compared with the flat macro (netlist and SPEF) under four
-port conditions, each applied alike to both (``make check-liberty``). On the
-views of run R10 every difference lies within 5.6 ps at SS, TT and FF. The run
-records of R10 give no figure by condition, so the table gives the largest
-difference over every port and every figure (setup, hold, early and late
-clock-to-output, and each edge of the scan_en to scan_out arcs) of each
-condition in the R8t make run at 6830117, on the views of release 1.4.
+port conditions, each applied alike to both (``make check-liberty``). The
+table gives the largest difference over every port and every figure (setup,
+hold, early and late clock-to-output, and each edge of the scan_en to
+scan_out arcs) of each condition, at SS, TT and FF.
 
-.. table:: Liberty views against the routed macro, release 1.4 (R8t make run)
+.. table:: Liberty views against the routed macro (R10 and G4 checks)
 
-   ===============  ================================================  ======  ======  ======
-   Condition        Inputs and clk, outputs                           SS      TT      FF
-   ===============  ================================================  ======  ======  ======
-   Ideal ramp       0 ps on every input and clk, no load              0.0 ps  0.0 ps  0.0 ps
-   Abutted pair     Partner output's slew, ideal clk, partner input   0.2 ps  0.1 ps  0.2 ps
-                    net (0.57 to 5.78 fF)
-   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk, 5 fF    0.9 ps  1.3 ps  1.5 ps
-                    (10 fF on scan ports)
-   Slow             300 ps on every input and clk, 80 fF              5.6 ps  5.6 ps  5.6 ps
-   ===============  ================================================  ======  ======  ======
+   ===============  ===========================================  ================  ================
+   Condition        Inputs and clk, outputs                      1.0 GHz           1.2 GHz
+                                                                 SS, TT, FF        SS, TT, FF
+   ===============  ===========================================  ================  ================
+   Ideal ramp       0 ps on every input and clk, no load         0.0, 0.0, 0.0 ps  0.0, 0.0, 0.0 ps
+   Abutted pair     Partner output's slew, ideal clk, partner    0.2, 0.1, 0.1 ps  0.2, 0.1, 0.2 ps
+                    input net
+   Integration SDC  BUFx2_ASAP7_75t_L on every input and clk,    0.9, 0.8, 0.8 ps  0.9, 0.9, 1.0 ps
+                    5 fF (10 fF on scan ports)
+   Slow             300 ps on every input and clk, 80 fF         5.6, 5.6, 5.6 ps  5.6, 5.6, 5.6 ps
+   ===============  ===========================================  ================  ================
 
-The largest difference under the slow condition is the scan_en to scan_out
-arc, read between the table's 160 and 320 ps points. The views of releases
-1.2 and 1.3 and of run R8s held in each edge's scan_en to scan_out table the
-delay of the other edge, because the view session named the endpoint with -to beside
--rise_to or -fall_to, and OpenSTA then takes the worst path of either edge.
-The views check did not see it, since each scan output's clock-to-output
-figure lay over the arc, and the pair check read the path 10.7 ps (TT) too
-pessimistic with the R8s views. The view session now names the edge alone,
-and the views check judges each edge of each arc on its own.
-
-The release 1.1 views, written at an ideal ramp with scalar setup and hold,
-were within 1.5 ps under the first condition only. Under the others they
-read up to 21.8 ps (pair, rst_n hold at SS), 14.0 ps (integration SDC,
-scan_out early at SS) and 58 ps (slow) away from the macro.
+The largest difference under the slow condition lies at the chain ends: the
+scan_en to scan_out arcs at SS and TT and the clock-to-output of scan_out at
+FF, read between the tables' 160 and 320 ps points. The views check judges
+each edge of each scan_en to scan_out arc on its own.
 
 7. Scan
 =======
@@ -505,19 +509,25 @@ edge, shifted with scan_en high at up to 200 MHz. ASAP7 scan flip-flops have
 only an inverted output, so every stage inverts, and a chain of an even
 length passes its input unchanged. The chains are listed below.
 
-.. table:: Scan chains of one instance
+The chain lengths differ between the grades, since the 1.2 GHz grade
+carries more spare flip-flops.
 
-   ======  =========================  ==========  ================
-   Chain   Ports                      Flip-flops  scan_out against
-                                                  scan_in
-   ======  =========================  ==========  ================
-   0       scan_in[0], scan_out[0]    782         Same
-   1       scan_in[1], scan_out[1]    782         Same
-   2 to 7  scan_in[i], scan_out[i]    781 each    Inverted
-   ======  =========================  ==========  ================
+.. table:: Scan chains of one instance (views of R10 and G4)
 
-The chains hold all 6,250 flip-flops, 64 of them spares (section 10), which
-the chain list counts by chain. Their order is set by the layout flow,
+   ======  =========================  ==========  ==========  ================
+   Chain   Ports                      1.0 GHz     1.2 GHz     scan_out against
+                                      flip-flops  flip-flops  scan_in
+   ======  =========================  ==========  ==========  ================
+   0, 1    scan_in[i], scan_out[i]    782 each    784 each    Same
+   2, 3    scan_in[i], scan_out[i]    781 each    784 each    Inverted at
+                                                              1.0 GHz, same
+                                                              at 1.2 GHz
+   4 to 7  scan_in[i], scan_out[i]    781 each    783 each    Inverted
+   ======  =========================  ==========  ==========  ================
+
+The chains hold all 6,250 flip-flops of the 1.0 GHz grade, 64 of them
+spares, and all 6,268 of the 1.2 GHz grade, 82 of them spares (section 10),
+which the chain list counts by chain. Their order is set by the layout flow,
 which stitches them again in clock leaf order after the tree, and the views
 folder holds the order with the inversion at every stage
 (kortrijk_spn_scan_chains.txt). Each chain end is gated with scan_en,
@@ -591,16 +601,14 @@ extraction and are identical.
 The constraints with which each corner's Liberty views were written
 (logs/kortrijk_spn_CORNER_views_session.sdc) are kept as a record. Their
 first line says so. Their port delays count from the clk pin and they hold
-no mode, so the netlist timed with them reads input hold misses (-190.8 ps at
-FF on scan_en, R2 views). The netlist is timed with the integration SDC
-instead.
+no mode, so the netlist timed with them reads hold misses at the inputs. The
+netlist is timed with the integration SDC instead.
 
 9. Known weaknesses
 ===================
 
 The weaknesses of the views in the views folders, those of runs R10 and G4,
-are listed below with their figures. Each measured figure names its run.
-Those of release 1.4 (R8) and of run R9 were not measured again on R10.
+are listed below with their figures.
 
 .. table:: Known weaknesses of the views of runs R10 and G4
 
@@ -608,32 +616,40 @@ Those of release 1.4 (R8) and of run R9 were not measured again on R10.
    Weakness                                       Figure                          Effect on the chip
    =============================================  ==============================  ====================================
    Hold margin at FF, 1.0 GHz                     +11.0 ps in func and shift      1.0 ps over the +10 ps that the
-                                                  (R10s)                          block keeps for the 4 to 6 ps by
-                                                                                  which flat timing at a top can
-                                                                                  read worse
+                                                  (R10s), a guidance delay stage  block keeps for the chip's flat
+                                                  register                        timing
    Hold margin at FF, 1.2 GHz                     +7.1 ps in func and shift       2.9 ps under the +10 ps kept for
                                                   (G4s), u_frontend.front_guide   the chip
                                                   [109] to SRAM G0's data input
    Input registers clocked ahead of the rest      30.4 ps before the mean of the  Uses setup margin at the inputs,
                                                   other port registers at SS      adds hold margin. At 1.0 GHz the
-                                                  (R10), the earliest port        earliest is 9.1 ps inside
-                                                  register 40.9 ps before the     sign-off's 50 ps; at 1.2 GHz
-                                                  mean register clock (R10s);     u_frontend.front_valid is 2.6 ps
-                                                  44.2 ps at 1.2 GHz (G4s)        over 41.65 ps, and that grade is
+                                                  (R10), 17.9 ps (G4); the        earliest is 9.1 ps inside
+                                                  earliest port register 40.9 ps  sign-off's 50 ps; at 1.2 GHz
+                                                  before the mean register clock  u_frontend.front_valid is 2.6 ps
+                                                  (R10s), 44.2 ps (G4s)           over 41.65 ps, and that grade is
                                                                                   not signed off
+   Pair check of the 1.2 GHz grade on the scan    -296.2 ps on scan_en and        The integration SDC sets scan_en
+   ports                                          -113.6 ps on scan_out at SS,    to 0 in func, and one instance
+                                                  timed in func with 350 ps       timed with it meets every budget
+                                                  budgets at 833 ps (G4 checks)   in both modes (section 6.2)
    Input register lead shrinks at fast corners    Set at SS. The input registers  One hold delay cell on most stream
-                                                  hang below the SLVT trunk,      inputs (169 hold buffers, R8)
-                                                  whose wire delay does not
-                                                  scale with the corner
-   Skew over every sink                           64.4 ps of 80 ps at SS (R10)    Mostly the input registers above
+                                                  hang below the SLVT trunk,      inputs: 189 hold buffers on the
+                                                  whose wire delay does not       stream and control inputs (R10),
+                                                  scale with the corner           246 (G4)
+   Skew over every sink                           64.4 ps of 80 ps at SS (R10     Mostly the input registers above
+                                                  and G4)
    Slow clock edges at the registers              Up to 51.6 ps at TT (R10s),     Register power is higher than
                                                   49.0 ps (G4s)                   with faster leaves
-   Spare flip-flops on the clock tree             64 sinks, 0.07 mW at their      Clock network 0.45 mW above
-                                                  clock pins (R8)                 release 1.3 (R8)
+   Spare flip-flops on the clock tree             64 sinks, 0.073 mW at their     Clock power that no function uses
+                                                  clock pins at TT (R10); 82
+                                                  sinks, 0.113 mW (G4)
    Hold buffers out of reach of the spares        Up to 34.2 um from a cluster    A change at the west edge's hold
-                                                  at the west edge (R9, not       buffers takes farther spares
-                                                  measured on R10)
-   Worst slew                                     246.3 ps of 320 ps at FF (R8)   A scan_en wire decides it
+                                                  at the west edge, 17 cells      buffers takes farther spares
+                                                  over 30 um (R10); 31.0 um, 2
+                                                  cells (G4)
+   Worst slew                                     272.0 ps of 320 ps at FF on a   Scan wires decide it
+                                                  scan_en pin (R10s); 265.2 ps
+                                                  at SS on a chain end (G4s)
    Check arcs of the views carry the block's      5%, 10% on the SRAMs            A chip with other derates writes
    own derates                                                                    the views again
    Power in the views from one workload run       One seed, pipeline busy, no     Idle, bypass and shift power not
@@ -645,31 +661,18 @@ Those of release 1.4 (R8) and of run R9 were not measured again on R10.
    SRAM timing from a typical view only           Double derate, 10%              Paths at the SRAMs are estimates
    SRAM power estimated                           Liberty plus 16.0 mW in         Power and IR drop are estimates
                                                   sign-off and in the views
+                                                  (19.2 mW at 1.2 GHz)
    Activity without cell delays                   -                               Glitch power is left out
    IR drop static, ideal supplies at M9           1.05% (R10s), 1.38% (G4s)       Dynamic drop not analysed
-   DRC deck run on part of the die                68 of 338 windows, and 35,670   The chip's DRC can find markers
+   DRC deck run on part of the die                68 of 338 windows, and 35,820   The chip's DRC can find markers
                                                   stock markers in 15 rules not   in the windows not run
-                                                  judged (R8)
+                                                  judged (R10s); 36,346 (G4s)
    LVS by tracing only                            No device extracted, SRAM as    The chip's LVS is the first with
                                                   its LEF pins                    devices extracted
    No antenna rules in the kit                    -                               Antenna not checked
    Equivalence with scan_en at 0 only             scan_out not compared           Scan logic checked by simulation
                                                                                   only
    =============================================  ==============================  ====================================
-
-The seam of the R2 GDS, whose stream wires stopped short of the die edge, the
-early clock-to-output of the R2 views and their boundary hold optimism, the
-clk pin declared as a signal in the abstract and the scan chain list missing
-from the views folder are closed in release 1.0 (*Release 1.0*). The hold
-margin under +10 ps at FF of release 1.0 and the pair untimed at TT are closed
-in release 1.1 (*Release 1.1*). The ideal input slew of the Liberty views,
-which read the pair's scan_en setup at SS 16.5 ps better than flat, the views'
-missing power and their area below the die, and the per-corner SDC files at
-the top of the views folder, which read -190.8 ps of hold at FF with the
-netlist, are closed in release 1.2 (*Release 1.2*). The clock network power of
-11.2 mW and the views' SRAM power counted apart from sign-off are closed in
-release 1.3, and the input registers listed as clocked apart and the 2,593
-hold buffers of its first build (R6) in its second (R7) (*Release 1.3*).
 
 10. Metal-only changes
 ======================
@@ -681,54 +684,78 @@ The six instances are one macro, so a change on the macro changes all six.
 10.1 Spare cells
 ----------------
 
-Each instance holds 32 clusters of spare cells, placed where the logic is, so
-that every register and logic cell lies within 30 um (Manhattan) of a cluster
-that holds every kind: 26.1 um on the placed database of run R8, to a
-guidance pipeline register at (227.8, 95.7). The last hold repair adds cells
-after that, and on the final database its buffers at the west edge lie up to
-34.2 um from a cluster (hold2912 at (22.3, 121.4)). The clock tree, which a
-metal-only change leaves as it is, is not counted. The specification gives the kinds of a
-cluster and the reasons for them (section 7.4). The clusters are listed below
-by the mean place of their cells, in um from the south-west corner of the die.
+An instance of the 1.0 GHz grade holds 32 clusters of spare cells, and one of
+the 1.2 GHz grade 41, placed where the logic is, so that every register and
+logic cell lies within 30 um (Manhattan) of a cluster that holds every kind.
+The clock tree, which a metal-only change leaves as it is, is not counted.
+The reach is given below, on the placed and on the final database
+(scripts/spare_report.tcl).
 
-.. table:: Spare clusters of one instance (run R8)
+.. table:: Reach of the spare clusters (R10 and G4)
 
-   =======  ========  ========  =====================
-   Cluster  x (um)    y (um)    Place
-   =======  ========  ========  =====================
-   00          225.7     126.0  Scan pins, north edge
-   01          153.7      25.7  South band
-   02          193.6      21.6  South band
-   03          217.6      42.1  East region
-   04          229.6      73.8  East region
-   05          153.8      65.4  Channel B
-   06          249.6      49.7  East region
-   07          205.7      77.9  East region
-   08          249.7      98.1  East region
-   09          169.4      40.7  South band
-   10          169.6       2.5  South band
-   11           61.7      81.6  Channel A
-   12            5.9      77.9  Front end, west edge
-   13          209.7       9.9  East region
-   14          145.7      29.7  South band
-   15          157.6      89.8  Channel B
-   16           61.4     117.6  Channel A
-   17            5.8     106.0  Front end, west edge
-   18          201.9      57.8  East region
-   19            5.9      42.0  Front end, west edge
-   20          157.6     121.9  Channel B
-   21          205.6      93.9  East region
-   22          221.6      33.7  East region
-   23          237.8      73.9  East region
-   24           60.6      57.8  Channel A
-   25          141.6      14.0  South band
-   26          249.6     102.0  East region
-   27           17.6      73.9  Front end, west edge
-   28           45.6      29.9  South band
-   29           60.7     125.8  Channel A
-   30          161.2      61.6  Channel B
-   31          237.6      33.9  East region
-   =======  ========  ========  =====================
+   ==========  =======================================  =======================================
+   Database    1.0 GHz                                  1.2 GHz
+   ==========  =======================================  =======================================
+   Placed      26.1 um, a guidance pipeline register    52.9 um, a scan link repeater that the
+               at (227.8, 95.7)                         tree stage removes
+   Final       34.2 um, hold2399 at (22.3, 121.4), 17   31.0 um, hold3256 at (22.3, 86.0), 2
+               cells over 30 um                         cells over 30 um
+   ==========  =======================================  =======================================
+
+The cells over 30 um on the final databases are hold buffers at the west
+edge, which the hold repairs add after the spares are placed.
+The specification gives the kinds of a cluster and the reasons for them
+(section 7.4). The clusters are listed below by the mean place of their
+cells, in um from the south-west corner of the die.
+
+.. table:: Spare clusters of one instance (R10 and G4)
+
+   =======  ========  ========  ========  ========
+   Cluster  1.0 GHz   1.0 GHz   1.2 GHz   1.2 GHz
+            x (um)    y (um)    x (um)    y (um)
+   =======  ========  ========  ========  ========
+   00          225.7     126.0     225.7     125.9
+   01          153.7      25.7     149.7      25.6
+   02          193.6      21.6     177.6      17.8
+   03          217.6      42.1     201.7      29.8
+   04          229.6      73.8     213.7      57.9
+   05          153.8      65.4     229.7      77.7
+   06          249.6      49.7     237.6      45.8
+   07          205.7      77.9     153.9      61.9
+   08          249.7      98.1     245.7      97.7
+   09          169.4      40.7     169.7      40.7
+   10          169.6       2.5     205.7       9.9
+   11           61.7      81.6     205.7      85.9
+   12            5.9      77.9     221.7      29.7
+   13          209.7       9.9     253.3      65.7
+   14          145.7      29.7     153.7      81.9
+   15          157.6      89.8       9.6      69.8
+   16           61.4     117.6     157.6       2.5
+   17            5.9     106.0      61.8      86.7
+   18          202.0      57.7       5.8     101.9
+   19            5.9      42.0     137.7      40.8
+   20          157.6     121.9      61.2     109.6
+   21          205.6      93.9     193.8      40.5
+   22          221.6      33.7       5.9      38.0
+   23          237.8      73.9     157.6     121.9
+   24           60.6      57.8     177.9       2.8
+   25          141.6      14.0     245.6     118.0
+   26          249.6     102.0     209.6      94.0
+   27           17.6      73.9       5.8     109.7
+   28           45.6      29.9     245.6      37.9
+   29           60.7     125.8     137.6      18.0
+   30          161.2      61.6     161.3      90.1
+   31          237.6      33.9     201.0      57.6
+   32              -         -      61.7      77.9
+   33              -         -     237.6      86.0
+   34              -         -      41.6      14.0
+   35              -         -      61.7      81.9
+   36              -         -      75.3     125.8
+   37              -         -     129.6       5.8
+   38              -         -     165.8      33.9
+   39              -         -     205.7       5.7
+   40              -         -     217.6      61.8
+   =======  ========  ========  ========  ========
 
 Every spare is LVT. The gates and ties are dont_touch in the database, and
 the spare flip-flops are on the scan chains like every other flip-flop
@@ -736,8 +763,9 @@ the spare flip-flops are on the scan chains like every other flip-flop
 nothing and its inputs are tied, so it only leaks. A spare flip-flop takes
 the clock of its leaf. At TT, with the clock running, the spare flip-flops
 take 0.073 mW at their clock pins and the spares leak 0.001 mW (0.81 uW in
-the gates, 0.17 uW in the flip-flops), from scripts/spare_report.tcl on the
-final database of run R8.
+the gates, 0.17 uW in the flip-flops) in the 1.0 GHz grade, and 0.113 mW and
+0.001 mW (1.03 and 0.21 uW) in the 1.2 GHz grade, from
+scripts/spare_report.tcl on the final databases of R10 and G4.
 
 10.2 The change stage
 ---------------------
@@ -780,55 +808,46 @@ directed test on the released RTL, where it must fail, and on the changed RTL
 and the netlist of the changed layout, where it must pass, and ``make
 metal-eco-signoff`` runs the sign-off command with the change's configuration
 (signoff/kortrijk_spn_eco.toml), whose frozen table keeps the base layers,
-pins, outline and clock tree of the released database.
+pins, outline and clock tree of the released database. With GRADE=1g2 the
+stage works on the 1.2 GHz grade's database in build/1g2/metal_eco, with the
+configuration signoff/kortrijk_spn_1g2_eco.toml.
 
-.. table:: Steps of the rehearsal E8 on the database of run R8, 4 threads (s)
+.. table:: Steps of the rehearsals E10 (R10) and E11 (G4), 7 threads (s)
 
-   ======  =========  =====  ========  =======  =====  ====  =======
-   Source  Synthesis  Cones  Rewiring  Routing  Views  GDS   Picture
-   ======  =========  =====  ========  =======  =====  ====  =======
-   0.8     42.3       21.9   4.0       856.0    73.8   12.0  14.7
-   ======  =========  =====  ========  =======  =====  ====  =======
+   =====  ======  ======  =========  =====  ========  =======  =====  ===  =======
+   Run    Access  Source  Synthesis  Cones  Rewiring  Routing  Views  GDS  Picture
+   =====  ======  ======  =========  =====  ========  =======  =====  ===  =======
+   E10    42.5    0.9     37.6       21.5   3.1       592.3    59.1   7.3  8.4
+   E11    55.0    0.9     42.6       19.7   3.8       548.0    63.6   8.3  13.0
+   =====  ======  ======  =========  =====  ========  =======  =====  ===  =======
 
-A change of the rehearsal's size, 34 gates and a flip-flop, takes about 17
-minutes, most of it in the detailed route of the changed nets, plus a sign-off
-run of the change (15 minutes at 8 threads for the rehearsal). ``make
-metal-eco-rewire`` stops ahead of the route, with the spares taken listed in
-eco_changes.txt.
+A change of the rehearsal's size, 34 gates and a flip-flop, takes about 13
+minutes, most of it in the detailed route of the changed nets (81 nets in
+E10, 83 in E11, with no violation), plus the directed test and a sign-off
+run of the change. ``make metal-eco-rewire`` stops ahead of the route, with
+the spares taken listed in eco_changes.txt.
 
-The first routing of the rehearsal left one short after 64 router iterations
-(1,577 s), between a changed net and the held wire of a cluster's high tie
-over the output pin of spare_23_nor2_3. The ECO round and the last hold
-repair route every signal net again, and a spare's output has no net, so it
-reserves no access point and any other net may run over it. On run R8 the
-ECO round laid an M2 wire over the pin's lower access points and the last
-hold repair laid the tie's M2 wire and via over the upper ones.
+The ECO round and the last hold repair route every signal net again, and a
+spare's output has no net, so it reserves no access point and any other net
+may run over it. The access step (eco/scripts/spare_access.tcl) finds such
+spares on the database alone, before the rewiring. It takes the access
+points that the detailed router would use for each pin that a change
+connects (the outputs, the tied inputs and a flop's D pin): the points of the
+M1 and M2 tracks over the pin's shapes, with centre lines only where a pin
+has fewer than three such points, and the via lying inside the cell clear of
+its other pins. A pin is blocked when every one of its points lies within the
+minimum spacing of a wire or via of another net. The nets on the spare's own
+pins are not counted, because a change that uses the spare routes them
+again. On the final databases it gives the counts below.
 
-The access step (eco/scripts/spare_access.tcl) finds such spares on the
-database alone, before the rewiring. It takes the access points that the
-detailed router would use for each pin that a change connects (the outputs,
-the tied inputs and a flop's D pin): the points of the M1 and M2 tracks over
-the pin's shapes, with centre lines only where a pin has fewer than three
-such points, and the via lying inside the cell clear of its other pins. A pin
-is blocked when every one of its points lies within the minimum spacing of a
-wire or via of another net. The nets on the spare's own pins are not counted,
-because a change that uses the spare routes them again. The step takes about
-one minute, and on the routed and final databases of run R8 it gives the
-counts below.
+.. table:: Blocked spares on the final databases (R10 and G4)
 
-.. table:: Blocked spares on the databases of run R8
-
-   ==========================  ===========  ===============================
-   Database                    Blocked      Worst reach to a usable spare
-   ==========================  ===========  ===============================
-   Routed (5_route.odb)        8 of 768     35.2 um (OR2)
-   Final (6_final.odb)         5 of 768     33.6 um (INV)
-   ==========================  ===========  ===============================
-
-On the final database the step lists spare_23_nor2_3, and the rewiring of the
-rehearsal takes the same spares as it did with that spare passed over by
-hand. On the routed database it does not list that spare, which the trial
-E8t had routed clean there.
+   =====  ==========  ===============================
+   Run    Blocked     Worst reach to a usable spare
+   =====  ==========  ===============================
+   R10    7 of 768    35.2 um (BUF)
+   G4     9 of 984    40.6 um (NAND2)
+   =====  ==========  ===============================
 
 10.3 What the chip runs again
 -----------------------------
@@ -844,10 +863,22 @@ on the rehearsal's database, so a change that reaches a port register needs
 ``make views`` on its database before the chip takes it. On the
 paths that it touches, a change costs hold margin where a spare sits farther
 from its registers than the logic it replaces, and gains it where the spare
-adds delay: in the rehearsal the changed registers have
-+75.2, +34.6 and +128.8 ps of hold at FF and +340.4, +732.5 and +530.2 ps of
-setup at SS (row_end, the divider's reinject bit and the new register), and
-the block's hold at FF stays +11.0 ps on the flow's timing. A change near a
+adds delay. The flow's timing of the rehearsals' databases gives the changed
+registers the slack below.
+
+.. table:: Changed registers of the rehearsals E10 (R10) and E11 (G4)
+
+   ===================================  ===========  ==========  ===========  ==========
+   Register                             E10 setup    E10 hold    E11 setup    E11 hold
+                                        at SS        at FF       at SS        at FF
+   ===================================  ===========  ==========  ===========  ==========
+   u_sequencer.row_end                  +419.0 ps    +72.5 ps    +278.0 ps    +111.0 ps
+   u_divider.quotient_reinject          +738.7 ps    +32.1 ps    +598.9 ps    +21.2 ps
+   New register, on a spare flip-flop   +562.6 ps    +122.9 ps   +451.1 ps    +83.2 ps
+   ===================================  ===========  ==========  ===========  ==========
+
+The block's hold at FF on the same timing is +11.0 ps after E10 and +7.2 ps
+after E11, against +11.0 and +7.1 ps on the released databases. A change near a
 path of less than 5 ps of hold margin needs its own hold check, since it can
 take up to that margin where a spare pin loads a register's output.
 
@@ -880,6 +911,11 @@ The table lists what each grade keeps and sets.
    Shift clock                         200 MHz                          200 MHz
    Input register lead (SS)            35 ps                            20 ps
    SRAM power for IR analysis          4.0 mW each                      4.8 mW each
+   Clock offset between neighbours     +60.2 to -497.8 ps               +62.8 to -374.0 ps
+   (section 2.3)
+   Chip's IR share to the M9 pins      6.67 mV VDD, 7.06 mV VSS         4.80 mV VDD, 4.31 mV VSS
+   (section 5.3)
+   Spare clusters, scan flip-flops     32; 6,250 with 64 spares         41; 6,268 with 82 spares
    Views folder                        views/                           views/1g2/
    Sign-off configuration              kortrijk_spn                     kortrijk_spn_1g2
    ==================================  ===============================  ===============================

@@ -2,23 +2,17 @@
 Kortrijk-SPN release
 ===========================================
 
-Kortrijk-SPN is released to the chip as one folder of views, build/views,
-written from the routed and signed-off database of the block. The text views
-of the release are also committed in the repository's views folder. The chip
-places the macro six times in an abutted row, as described in the document
-*Kortrijk-SPN integration notes*. Release 1.5, which adds a 1.2 GHz grade
-(integration notes section 11) and builds the 1.0 GHz grade again, is
-recorded in *Release 1.5*. Its 1.0 GHz grade (run R10, views in views/) is
-signed off, and its 1.2 GHz grade (run G4, views in views/1g2/) is not, for
-one port register's clock offset at SS (integration notes section 9). Release 1.4 is run R8: the synthesis and
-floorplan of release 1.3, spare cells placed after global placement, and
-every later stage built again by the flow of commit f22d467, signed off at
-commit ba7a721, its Liberty views written again from commit 0e5696f and
-signed off again at commit 6830117 (run R8t), and recorded in *Release 1.4*,
-with a rehearsal of a
-metal-only change on spares (run E8), which is not released. Releases 1.3
-(run R7), 1.2 (run R5), 1.1 (run R4) and 1.0 (run R3) are recorded in
-*Release 1.3*, *Release 1.2*, *Release 1.1* and *Release 1.0*.
+Kortrijk-SPN is released to the chip as one folder of views for each speed
+grade, build/views and build/1g2/views, written from the routed database of
+the grade. The text views of the release are also committed in the
+repository's views folders, views/ and views/1g2/. The chip places the macro
+six times in an abutted row, as described in the document *Kortrijk-SPN
+integration notes*, whose section 11 covers the grades. Release 1.5 is
+recorded in *Release 1.5*. Its 1.0 GHz grade (run R10) is signed off, and its
+1.2 GHz grade (run G4) is not, for one port register's clock offset at SS
+and its hold margin (integration notes section 9). Earlier releases are
+recorded in *Release 1.4*, *Release 1.3*, *Release 1.2*, *Release 1.1* and
+*Release 1.0*.
 
 1. Deliverables
 ===============
@@ -100,7 +94,7 @@ checks/ leave it unchanged. The targets are listed below.
                                      instances and one instance with the integration SDC
    ``make views-sdc``                The integration SDC copied into the folder
    ``make views-manifest``           MANIFEST.txt, named by VIEWS_RUN (default
-                                     release-1.4, the release whose views are committed)
+                                     release-1.5, the release whose views are committed)
    ``make views-commit``             The text views and the manifest copied into the
                                      repository's views folder
    ``make metal-eco``                A metal-only change on the released database from a
@@ -123,60 +117,66 @@ check-bad-inputs`` gives it a folder without the LEF, which it must reject.
 3. Figures
 ==========
 
-The main figures of the block at release 1.4 are given below, from the
-whole sign-off run of R8s and the own checks of the same make run at commit
-ba7a721 (*Release 1.4*). The integration notes give the chip's requirements
-for the views in the views folder.
+The main figures of each grade of release 1.5 are given below, from the
+whole sign-off runs R10s and G4s at commit 63b9afb and the own checks of the
+same make runs (*Release 1.5*, section 7). The integration notes give the
+chip's requirements for the views in the views folders.
 
-.. table:: Figures of the block, release 1.4
+.. table:: Figures of the block, release 1.5
 
-   ========================================  ==========================================
-   Figure                                    Value
-   ========================================  ==========================================
-   Outline                                   259.2 x 129.6 um, R0 only
-   Clock                                     1.0 GHz at SS in func, 200 MHz in shift
-   Setup slack at SS, func                   +41.6 ps (sign-off), the rst_n input;
-                                             +148.1 ps between registers
-   Hold slack at FF, func and shift          +11.0 ps (sign-off)
-   Clock insertion and skew at SS            301.6 ps and 67.9 ps over every sink
-   Mean register clock arrival               273.4, 205.8 and 168.1 ps at SS, TT, FF
-                                             (views of R8)
-   Latency                                   1,559 cycles, 9,354 for six
-   Power on the workload, TT (sign-off)      51.51 mW, 309.0 mW for six; clock
-                                             network 4.73 mW
-   Power in the Liberty views                47.09, 50.90 and 58.35 mW at SS, TT, FF,
-                                             SRAMs counted as in sign-off
-   Static IR drop                            1.09% on VDD, 0.96% on VSS, limit 2%
-   Liberty views against the macro           within 5.6 ps at SS, TT and FF, under an
-                                             ideal ramp, the pair's slews and loads,
-                                             the integration SDC and 300 ps with 80 fF
-   Pair with the views against flat          within 1.8 ps on every class at SS, TT
-                                             and FF, the scan_en to scan_out path the
-                                             farthest (run R8t)
-   Scan chains                               8, of 782, 782 and six times 781
-                                             flip-flops, 64 of them spares
-   Spare cells                               32 clusters, 704 gates, 64 flip-flops
-   Sign-off verdict                          SIGNOFF PASS, 28 checks, rebuilt judged
-                                             (R8t); 30 under the release bars with
-                                             the lock (R8q)
-   ========================================  ==========================================
+   ===============================  ============================  ============================
+   Figure                           1.0 GHz grade (R10)           1.2 GHz grade (G4)
+   ===============================  ============================  ============================
+   Outline                          259.2 x 129.6 um, R0 only     Same
+   Clock in func, shift             1.0 GHz, 200 MHz              1.2 GHz (833 ps), 200 MHz
+   Setup slack at SS, func          +145.1 ps                     +44.0 ps
+   Hold slack at FF, func and       +11.0 ps                      +7.1 ps
+   shift
+   Clock insertion and skew at SS   305.2 ps and 64.4 ps over     299.2 ps and 64.4 ps
+                                    every sink
+   Mean register clock arrival      275.2, 206.9 and 168.9 ps at  272.5, 205.0 and 167.3 ps
+                                    SS, TT, FF
+   Latency                          1,559 cycles, 9,354 for six   Same
+   Power on the workload, TT        51.52 mW, 309.1 mW for six;   61.83 mW, 371.0 mW for six;
+                                    clock network 4.74 mW         clock network 5.84 mW
+   Power in the Liberty views       47.10, 50.91 and 58.37 mW at  56.43, 61.12 and 70.10 mW
+                                    SS, TT, FF
+   Static IR drop, limit 2%         1.05% on VDD, 0.99% on VSS    1.31% on VDD, 1.38% on VSS
+   Liberty views against the macro  Within 5.6 ps at SS, TT, FF   Within 5.6 ps
+                                    under four conditions
+   Pair, views against flat         Within 0.9 ps on every class  Within 0.8 ps; the scan
+                                                                  ports fail the pair check
+                                                                  at SS (-296.2 ps)
+   Scan chains                      8, of 782, 782 and six times  8, of four times 784 and four
+                                    781 flip-flops, 64 spares     times 783, 82 spares
+   Spare cells                      32 clusters, 704 gates, 64    41 clusters, 902 gates, 82
+                                    flip-flops                    flip-flops
+   Sign-off verdict                 SIGNOFF PASS, 29 checks       SIGNOFF OPEN, 28 checks
+                                    (R10s); 30 with the record    passed, one port register
+                                    (R10r)                        open (G4s)
+   ===============================  ============================  ============================
 
 4. Open items
 =============
 
-Nothing stands on the pending list at release 1.4, and the sign-off
-configuration lists no register as clocked apart. Every own check passes, and
-the integration notes list every known weakness with its figure (section 9).
+The pending list of release 1.5 holds the 1.2 GHz grade's misses, and the
+1.0 GHz grade has none. The integration notes list every known weakness of
+the views with its figure (section 9).
 
-- The views of releases 1.2 and 1.3 held in each edge's scan_en to scan_out
-  table the delay of the other edge. A chip that kept those views reads that
-  arc up to about 10 ps off; the views of release 1.4 are measured per edge.
-- The total power rose by 0.60 mW (1.2%) against release 1.3, 0.45 mW of it
-  in the clock network, which drives 64 spare flip-flops more.
-- Setup at SS is +41.6 ps on the rst_n input, behind two delay cells of the
-  last hold repair, and the earliest stream input register sits 46.2 ps
-  before the mean register clock at SS, 3.8 ps inside sign-off's 50 ps.
+- The 1.2 GHz grade is not signed off. Its stream input register
+  u_frontend.front_valid sits 44.2 ps before the mean register clock at SS,
+  over the 41.65 ps that 5% of 833 ps allows, and its hold at FF is +7.1 ps
+  on an SRAM data input, under the +10 ps that the block keeps for the chip.
+- The pair check of the 1.2 GHz grade times the scan ports in func with
+  350 ps budgets at 833 ps and reads -296.2 ps on scan_en at SS. The
+  integration SDC sets scan_en to 0 in func, and one instance timed with it
+  meets every budget.
+- The rehearsals of a metal-only change on R10 and G4 (E10, E11) rewired and
+  routed their changes, but their directed tests failed to build the netlist
+  bench in the make runs, because both grades' tests used one work folder at
+  once, and their sign-off runs did not finish. The last judged rehearsal is
+  E9 on R9.
 
-The views of release 1.4 give other insertion delays than those of release
-1.3 (16.2, 12.1 and 9.7 ps more at SS, TT and FF), so a chip tree balanced to
-the release 1.3 views must be balanced again.
+The views of release 1.5 give insertion delays within 1.8 ps of release
+1.4's at SS, TT and FF in both grades (``make check-drop-in``), so a chip
+tree balanced to the release 1.4 views needs no change.

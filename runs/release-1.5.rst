@@ -437,5 +437,172 @@ followed the own checks. E10 rewired 34 gates and one flip-flop, routed 81
 nets in 592 s, and its directed test failed in the make run on the netlist
 ("Verilator could not build the bench"), because scripts/eco_directed.sh
 works in build/eco_directed/ whatever the grade and E11 ran the same test
-beside it. Run alone on E10's netlist, both cases passed. The sign-off runs
-of E10 and E11 had not finished when this record was written.
+beside it. Run alone on E10's netlist, both cases passed. E11 rewired the
+same 34 gates and one flip-flop on G4's spares and routed 83 nets in 548 s
+with no violation, and its directed test failed on the netlist in the same
+way, beside E10's. The sign-off runs of E10 and E11 had not finished when
+this record was written.
+
+7.5 Figures of the views for the chip
+-------------------------------------
+
+The integration notes give the chip the figures of the views in views/ and
+views/1g2/, those of R10 and G4. They are read from the logs of the own
+checks of the make runs R10s and G4s (build/views/logs and
+build/1g2/views/logs), from the sign-off reports of R10r and G4s, and from
+the scripts below, run on 2026-12-27 on the placed and final databases from
+which the views were written. No flow stage, view or check ran again.
+
+- scripts/spare_report.tcl on 3_place.odb and 6_final.odb of each grade
+- scripts/buffer_report.tcl on 6_final.odb of each grade
+- eco/scripts/spare_access.tcl on 6_final.odb of each grade, writing its
+  list outside the build folder
+- the slew at port clk, read in an OpenSTA session at SS that loads the
+  views' netlist, SPEF and integration SDC as ``make check-integration``
+  does
+
+The offset that the boundary allows between neighbours comes from the pair
+check, two instances timed flat with the views' netlist and SPEF. The table
+gives the boundary class of each corner.
+
+.. table:: Boundary paths of two abutted instances, flat (R10 and G4 checks)
+
+   ======  ==================  ==================  =================  =================
+   Corner  R10 setup           R10 hold            G4 setup           G4 hold
+   ======  ==================  ==================  =================  =================
+   SS      +497.8 ps           +143.1 ps           +374.0 ps          +144.7 ps
+   TT      +628.2 ps           +90.5 ps            +499.6 ps          +93.3 ps
+   FF      +700.3 ps           +60.2 ps            +564.8 ps          +62.8 ps
+   ======  ==================  ==================  =================  =================
+
+The worst boundary endpoints are the east instance's gate_enable (setup) and
+front_guide[32] (hold) in R10, and front_guide[113] (setup at SS) and
+front_guide[29] (hold at FF) in G4. With the Liberty views in place of the
+netlists, every class of either pair reads within 0.9 ps of flat.
+
+One instance timed with the integration SDC of its folder
+(``make check-integration``) gave the slack below.
+
+.. table:: One instance with the integration SDC (R10 and G4 checks)
+
+   =====  ======  ==========  =========  ============  ============
+   Grade  Corner  func setup  func hold  shift setup   shift hold
+   =====  ======  ==========  =========  ============  ============
+   R10    SS      +145.1 ps   +12.1 ps   +4,214.8 ps   +36.0 ps
+   R10    TT      +301.3 ps   +12.9 ps   +4,301.3 ps   +19.3 ps
+   R10    FF      +345.9 ps   +11.0 ps   +4,345.9 ps   +11.6 ps
+   G4     SS      +44.0 ps    +25.5 ps   +3,504.6 ps   +34.8 ps
+   G4     TT      +215.7 ps   +18.9 ps   +3,563.8 ps   +19.3 ps
+   G4     FF      +261.4 ps   +7.1 ps    +3,598.0 ps   +11.8 ps
+   =====  ======  ==========  =========  ============  ============
+
+``make check-liberty`` compares each corner's views with the flat macro under
+four port conditions. The largest difference over every port and figure of a
+condition is given below, at SS, TT and FF.
+
+.. table:: Views against the routed macro (R10 and G4 checks)
+
+   ===============  ==================  ==================
+   Condition        R10                 G4
+   ===============  ==================  ==================
+   Ideal ramp       0.0, 0.0, 0.0 ps    0.0, 0.0, 0.0 ps
+   Abutted pair     0.2, 0.1, 0.1 ps    0.2, 0.1, 0.2 ps
+   Integration SDC  0.9, 0.8, 0.8 ps    0.9, 0.9, 1.0 ps
+   Slow             5.6, 5.6, 5.6 ps    5.6, 5.6, 5.6 ps
+   ===============  ==================  ==================
+
+The pair condition took partner output slews of 4.0 to 64.7 ps and partner
+input loads of 0.57 to 5.79 fF in R10, and 4.0 to 68.9 ps and 0.57 to
+6.34 fF in G4. The clk pin's capacitance in the SS views is 1.39 fF in both
+grades, and a BUFx2_ASAP7_75t_L drives it with an edge of 13.4 ps at SS.
+
+The views' power comes from the views stage of each grade
+(flow/scripts/views_power.tcl, logs/power_CORNER.log), and
+``make check-power`` read every view back within 0.00% of it, with its area
+equal to the die.
+
+.. table:: Power in the Liberty views
+
+   =====  ======  ========  =========  ========  ========  ========  ===========
+   Grade  Corner  Internal  Switching  Leakage   SRAMs     Total     clk energy
+                                                 added               per edge
+   =====  ======  ========  =========  ========  ========  ========  ===========
+   R10    SS      23.62 mW  6.47 mW    1.005 mW  16.00 mW  47.10 mW  23,048 fJ
+   R10    TT      25.97 mW  8.37 mW    0.579 mW  16.00 mW  50.91 mW  25,167 fJ
+   R10    FF      30.97 mW  10.85 mW   0.554 mW  16.00 mW  58.37 mW  28,907 fJ
+   G4     SS      28.42 mW  7.80 mW    1.006 mW  19.21 mW  56.43 mW  23,085 fJ
+   G4     TT      31.25 mW  10.08 mW   0.579 mW  19.21 mW  61.12 mW  25,214 fJ
+   G4     FF      37.27 mW  13.07 mW   0.554 mW  19.21 mW  70.10 mW  28,967 fJ
+   =====  ======  ========  =========  ========  ========  ========  ===========
+
+The sign-off power of R10r (equal to R10s) and G4s at TT, and their static
+IR drop per rail, are given below.
+
+.. table:: Sign-off power and IR drop
+
+   ==========================  ==================  ==================
+   Figure                      R10r                G4s
+   ==========================  ==================  ==================
+   Clock network               4.74 mW             5.84 mW
+   Registers                   12.07 mW            14.51 mW
+   SRAMs                       27.93 mW            33.39 mW
+   Logic                       6.79 mW             8.09 mW
+   Total                       51.52 mW            61.83 mW
+   Leakage, in the total       0.579 mW            0.579 mW
+   IR drop, VDD                1.05% (7.33 mV)     1.31% (9.20 mV)
+   IR drop, VSS                0.99% (6.94 mV)     1.38% (9.69 mV)
+   Worst slew                  272.0 ps at FF      265.2 ps at SS
+   DRC markers in stock rules  35,820              36,346
+   ==========================  ==================  ==================
+
+R10's worst slew is the scan_en pin of u_guidance_delay.unpack_guide[15],
+and G4's the chain 3 end wire into scan_out_3_gate. The DRC deck ran on 68
+of the die's 338 windows in both runs.
+
+The spare and buffer reports give the figures below.
+
+.. table:: Spares and hold buffers of R10 and G4
+
+   ========================================  ====================  ====================
+   Figure                                    R10                   G4
+   ========================================  ====================  ====================
+   Spare clusters                            32                    41
+   Reach, placed                             26.1 um               52.9 um with the
+                                                                   scan link repeaters
+   Reach, final                              34.2 um (hold2399)    31.0 um (hold3256)
+   Cells over 30 um, final                   17                    2
+   Spares blocked by the access check        7 of 768              9 of 984
+   Worst reach to a usable spare, final      35.2 um (BUF)         40.6 um (NAND2)
+   Spare flip-flops' clock power, TT         0.073 mW              0.113 mW
+   Spare leakage, gates and flip-flops       0.81 and 0.17 uW      1.03 and 0.21 uW
+   Hold buffers, stream and control inputs   189                   246
+   Hold buffers in all                       1,621                 1,542
+   ========================================  ====================  ====================
+
+The rehearsal steps of E10 and E11 in the make runs R10s and G4s, at
+7 threads, took the times below, in seconds. Their access step ran on the
+final database of each grade.
+
+.. table:: Steps of the rehearsals E10 and E11 (s)
+
+   =====  ======  ======  =========  =====  ========  =======  =====  ===  =======
+   Run    Access  Source  Synthesis  Cones  Rewiring  Routing  Views  GDS  Picture
+   =====  ======  ======  =========  =====  ========  =======  =====  ===  =======
+   E10    42.5    0.9     37.6       21.5   3.1       592.3    59.1   7.3  8.4
+   E11    55.0    0.9     42.6       19.7   3.8       548.0    63.6   8.3  13.0
+   =====  ======  ======  =========  =====  ========  =======  =====  ===  =======
+
+On the flow's timing of each changed database, the changed registers have
+the slack below, and the block's hold at FF is +11.0 ps (E10) and +7.2 ps
+(E11).
+
+.. table:: Changed registers of E10 and E11
+
+   ===================================  ===========  ==========  ===========  ==========
+   Register                             E10 setup    E10 hold    E11 setup    E11 hold
+                                        at SS        at FF       at SS        at FF
+   ===================================  ===========  ==========  ===========  ==========
+   u_sequencer.row_end                  +419.0 ps    +72.5 ps    +278.0 ps    +111.0 ps
+   u_divider.quotient_reinject          +738.7 ps    +32.1 ps    +598.9 ps    +21.2 ps
+   New register, on a spare flip-flop   +562.6 ps    +122.9 ps   +451.1 ps    +83.2 ps
+   ===================================  ===========  ==========  ===========  ==========

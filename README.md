@@ -79,7 +79,7 @@ commit 63b9afb) and the own checks of the same make run (G4 checks).
 | DRC, LVS | clean | 0 markers beyond stock, LVS clean by tracing | G4s |
 | Cells | (recorded) | 30,472 routed, 4,577.1 um2 | G4s |
 | Own checks | as for the 1.0 GHz grade | four-state, scan shift, clock tree, views within 10 ps, integration SDC, pin match, seam, abstract, power and area of the views, SLVT 11.7%, manifest, drop-in and 19 of 19 bad inputs pass; **the pair check fails** on scan_en (-296.2 ps) and scan_out (-113.6 ps) at SS, timed with a 350 ps budget on the scan ports at 833 ps (signoff/pending) | G4 checks |
-| Metal-only change (rehearsal) | as for the 1.0 GHz grade | E11 on G4: rewiring 83 nets and 3 freed outputs (bound 86); its route and sign-off run had not finished at this commit | E11, unfinished |
+| Metal-only change (rehearsal) | as for the 1.0 GHz grade | E11 on G4: 34 gates and 1 flop rewired, 83 nets and 3 freed outputs (bound 86), routed in 548 s with no violation; directed test in the make run **failed** to build its netlist bench while R10's rehearsal used the same work folder; its sign-off run had not finished at this commit | E11, unfinished |
 
 ## Closed and open at 1.5
 
@@ -117,11 +117,11 @@ Open at 1.5:
   rounds (signoff/pending). Neither was attempted in this release's build.
 - The rehearsals of the metal-only change on R10 and G4 (E10, E11) had not
   finished their sign-off runs when release 1.5 landed; the last judged
-  rehearsal is E9 on R9. In the make run the directed test of E10 failed to
-  build its netlist bench, because scripts/eco_directed.sh works in
-  build/eco_directed/ for every grade and G4's rehearsal ran beside it; run
-  alone on E10's netlist it passed both cases. The work folder is not yet
-  per grade.
+  rehearsal is E9 on R9. In the make runs the directed tests of E10 and E11
+  failed to build their netlist benches, because scripts/eco_directed.sh
+  works in build/eco_directed/ for every grade and the two rehearsals ran
+  side by side; run alone on E10's netlist the test passed both cases, and
+  E11's was not run alone. The work folder is not yet per grade.
 - The pair check of the 1.2 GHz grade fails on the scan ports, which it
   times with a 350 ps budget at 833 ps (signoff/pending).
 - The flow's SDC leaves its loop variables (corner among them) at the
