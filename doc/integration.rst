@@ -507,10 +507,9 @@ each edge of each scan_en to scan_out arc on its own.
 Each instance has eight scan chains from scan_in[i] to scan_out[i] on its north
 edge, shifted with scan_en high at up to 200 MHz. ASAP7 scan flip-flops have
 only an inverted output, so every stage inverts, and a chain of an even
-length passes its input unchanged. The chains are listed below.
-
-The chain lengths differ between the grades, since the 1.2 GHz grade
-carries more spare flip-flops.
+length passes its input unchanged. The chains are listed below. Their
+lengths differ between the grades, since the 1.2 GHz grade carries more
+spare flip-flops.
 
 .. table:: Scan chains of one instance (views of R10 and G4)
 

@@ -159,8 +159,9 @@ chip's requirements for the views in the views folders.
 4. Open items
 =============
 
-The pending list of release 1.5 holds the 1.2 GHz grade's misses, and the
-1.0 GHz grade has none. The integration notes list every known weakness of
+The pending list of release 1.5 holds the 1.2 GHz grade's port register,
+its pair check and the hold goals of its change configuration. The 1.0 GHz
+grade has no pending item. The integration notes list every known weakness of
 the views with its figure (section 9).
 
 - The 1.2 GHz grade is not signed off. Its stream input register
